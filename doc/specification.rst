@@ -1,0 +1,569 @@
+Huila-DPD specification
+=======================
+
+Huila-DPD linearizes the eight power amplifiers of a hybrid-beamforming radio
+unit. Each transmit chain has a predistorter partition, ``dpd_chain``, that
+multiplies every sample by a complex gain read from a lookup table indexed by
+the sample's squared magnitude. The table adapts by direct-learning LMS from an
+observation-receiver feedback stream, and it is replaced at each beam switch by
+a table interpolated from 64 stored beam directions. The top, ``huila_dpd``,
+holds eight copies of the partition, the AHB-Lite register interface, the beam
+sequencer, the TDD clock-gating control and the feedback router. The design is
+built in ASAP7 for 1.0625 GHz.
+
+This document is the reference for the RTL, the reference model and the
+testbenches. Ports, registers and the behaviour seen at them are given in the
+interface description (Huila-DPD interface, all sections).
+
+Levels and sizing
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - contents
+   * - partition
+     - ``dpd_chain``
+     - ``u_chain0`` to ``u_chain7``
+     - sample path, adaptation, working tables, set store, capture, register
+       block, root clock gate, 5 SRAMs
+   * - top
+     - ``huila_dpd``
+     - one
+     - AHB-Lite slave, register bridge, top registers, reset synchronizers and
+       reset pipeline, beam sequencer, spine clock gates, feedback router,
+       spine port registers
+
+``NUM_TAPS`` in ``dpd_pkg`` sets the number of memory taps (1 or 2). It changes
+no memory size and not the throughput. Its value is chosen at the first
+synthesis as the one whose partition cell count lies nearest 30,000; the counts
+for both values are kept in the run records.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - format
+     - unity
+   * - transmit sample I, Q
+     - 16
+     - signed Q1.15
+     - 32768 (not reachable)
+   * - gain entry I, Q
+     - 14
+     - signed Q2.12
+     - 4096
+   * - feedback I, Q at the partition
+     - 14
+     - signed Q1.13
+     - 8192 (not reachable)
+   * - feedback I, Q at the top pins
+     - 14
+     - signed Q1.13
+     - 8192
+   * - router FIR coefficient
+     - 12
+     - signed Q1.10
+     - 1024
+   * - router complex gain I, Q
+     - 12
+     - signed Q1.10
+     - 1024
+
+All arithmetic below is on two's-complement integers. ``>>>`` is an arithmetic
+right shift (rounding toward minus infinity). ``sat(v, n)`` clamps ``v`` to the
+signed ``n``-bit range. ``wrap(v, n)`` keeps the low ``n`` bits as a signed
+value.
+
+Clocking of the partition
+-------------------------
+
+The partition has one clock, ``dpd_clk``. The root clock gate sits at the
+partition's clock input and is enabled by the register ``clock_on``, which is
+clocked by the ungated root clock and drives the ``clock_on`` port. The gate is
+an integrated clock gate, so a gated register advances at the end of a cycle
+exactly when ``clock_on`` is 1 during that cycle.
+
+The following registers run on the ungated clock: the port input registers of
+``rst_n``, ``tdd_tx_on``, ``beam_switch``, ``beam_dir``, ``reg_req``,
+``reg_write``, ``reg_addr`` and ``reg_wdata``, the port output registers of
+``reg_ack`` and ``reg_rdata``, ``clock_on`` itself, the reset hold counter, the
+previous ``tdd_tx_on`` and the drain counter. Every other register, and every
+SRAM, is on the gated clock.
+
+The enable is computed from registered terms, so that the gate's enable pin
+has a full cycle less the short root insertion to arrive::
+
+    clock_on_next = !rst_q | (hold != 0) | tdd_q | req_q | ack_q
+                  | switch_q | busy | capture_active | (drain != 0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - meaning
+   * - ``rst_q``
+     - ``rst_n`` registered at the pin
+   * - ``hold``
+     - 3-bit counter, set to 4 while ``rst_q`` is 0, then counting down to 0
+   * - ``tdd_q``, ``req_q``, ``switch_q``
+     - ``tdd_tx_on``, ``reg_req``, ``beam_switch`` registered at the pins
+   * - ``ack_q``
+     - the ``reg_ack`` output register
+   * - ``busy``
+     - the beam-switch state (also the ``beam_busy`` output register)
+   * - ``capture_active``
+     - a capture is in progress
+   * - ``drain``
+     - 9-bit counter: 0 in reset; loaded with ``D + 32`` at the end of every
+       cycle in which the gated input register ``in_valid_q`` is 1 or
+       ``tdd_tx_on`` falls (``tdd_q`` is 0 and its previous value is 1);
+       else counting down to 0
+
+``clock_on`` resets to 1. The drain keeps the clock on for ``D + 32`` cycles
+after the later of the fall of ``tdd_tx_on`` and the last valid sample at the
+partition input, so that the last output and the feedback of the last samples
+pass before the clock stops (review item R7).
+
+The top gates each chain's sample and feedback spine registers with a gate of
+its own, enabled by that chain's ``clock_on`` port, so they advance in exactly
+the same cycles as the partition.
+
+Partition sample path
+---------------------
+
+Cycles are counted at the partition pins. A sample at the ``in_*`` pins in
+cycle ``c`` leaves at the ``out_*`` pins in cycle ``c + 9``, and every
+partition register stage below takes one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register holds, during cycle
+     - content
+   * - R1
+     - ``c + 1``
+     - input register: ``in_valid``, ``in_i``, ``in_q``; the sample ``x`` is
+       taken as 0 when ``in_valid`` is 0
+   * - R2
+     - ``c + 2``
+     - ``I*I`` and ``Q*Q``
+   * - R3
+     - ``c + 3``
+     - bin ``b`` and fraction ``f``
+   * - R4
+     - ``c + 4``
+     - table read: ``T_k[b_k]`` and ``T_k[b_k + 1]`` for each tap
+   * - R5
+     - ``c + 5``
+     - ``f_k * (T_k[b_k + 1] - T_k[b_k])``
+   * - R6
+     - ``c + 6``
+     - interpolated gain ``g_k``
+   * - R7
+     - ``c + 7``
+     - partial products of ``x_k * g_k``
+   * - R8
+     - ``c + 8``
+     - complex product of each tap
+   * - R9
+     - ``c + 9``
+     - tap sum, round, saturate; output register
+
+Amplitude unit. ``p = I*I + Q*Q`` (31 bits unsigned), clamped to
+``2^30 - 1``. The bin is ``b = p[29:26]`` and the fraction ``f = p[25:18]``.
+In bin 15 the fraction is taken as 0, so entry 16 is never needed. Bins are
+uniform in ``p``.
+
+Taps. Tap ``k`` works on ``x_k = x(n - k)``, the sample of ``k`` clocked cycles
+earlier (0 where that cycle had no valid sample), with its own ``b_k`` and
+``f_k``.
+
+Interpolation. For each tap::
+
+    d_k  = T_k[(b_k + 1) mod 16] - T_k[b_k]                (15 bits)
+    g_k  = T_k[b_k] + ((f_k * d_k) >>> 8)                   (14 bits, exact)
+
+The entry at ``(b_k + 1) mod 16`` in bin 15 is multiplied by a fraction of 0
+and has no effect.
+
+Product and output::
+
+    y_re = sum over k of (x_k.I * g_k.I - x_k.Q * g_k.Q)    (Q3.27)
+    y_im = sum over k of (x_k.I * g_k.Q + x_k.Q * g_k.I)
+    out  = sat((y + 2^11) >>> 12, 16)                       (I and Q alike)
+
+``out_valid`` is ``in_valid`` delayed by 9 cycles. When ``out_valid`` is 0,
+``out_i`` and ``out_q`` are 0.
+
+The tables are read in the cycle that R3 holds the sample (cycle ``c + 3``) and
+see every write made at the end of cycle ``c + 2`` or earlier.
+
+Working tables
+--------------
+
+For each tap, 16 complex entries of 28 bits are held in flip-flops. Reset
+contents give an identity predistorter: tap 0 entries are 4096 + 0j, tap 1
+entries are 0. Each tap has four read ports (apply at ``b`` and ``b + 1``,
+adaptation at ``b`` and ``b + 1``) and two write ports (A and B). The
+adaptation uses write port A for entry ``b`` and B for entry ``b + 1``; the
+beam-switch load uses A for an even entry and B for the odd entry above it.
+The two write ports of a tap never address one entry in the same cycle.
+
+The entry update loop (read, add, write) completes every cycle, because
+consecutive updates hit the same bin. The read is made one cycle ahead, and a
+forwarding path replaces the value read with the one being written when the
+entry (on either port) matches. The loop is then a forwarding multiplexer, a
+14-bit adder and the flip-flop, twice per tap.
+
+In this revision the accumulate wraps::
+
+    T_k[e] = wrap(T_k[e] + delta, 14)         (I and Q alike)
+
+The saturating revision is an ECO on the routed database (see "Saturating
+accumulate").
+
+Adaptation
+----------
+
+Alignment. ``D`` (register ``DELAY``, 0 to 250) is the loop delay in clocked
+cycles from the ``out_*`` pins to the ``fb_*`` pins. The feedback sample ``y``
+at the ``fb_*`` pins in cycle ``t`` is paired with the history sample
+``x_h(n)``, the input sample that stood at the ``in_*`` pins in clocked cycle
+``t - 9 - D``, and with ``x_h(n - 1)``, the one of the clocked cycle before it.
+Where the partition clock did not run, cycles are not counted.
+
+History buffer. The 128x64 register file holds 256 samples, two a word (sample
+``s`` at word ``s[7:1]``, bits ``32*s[0] + 31`` down to ``32*s[0]``, as
+``{Q, I}``). It is written in every clocked cycle from stage R2 with the sample
+of that stage, or zero where it had no valid sample, at the write pointer
+``wp``, which then advances. So ``D`` counts cycles, and gaps, the drain and
+the start of a slot give zero history samples and change no entry (review item
+R5). The buffer is read at ``wp - D - 5`` two cycles ahead of the feedback
+register, so that the history amplitude unit (the same two stages as R2 and
+R3) delivers ``x_h(n)``, ``b_h``, ``f_h`` in the same cycle as the feedback
+register. ``x_h(n - 1)`` and its bin and fraction are the same registers one
+cycle later.
+
+Freshness. A history sample is taken as zero unless it was written after the
+last clear (review issue "Raising D between slots"). The counter ``age`` is 0
+in a clear cycle and otherwise counts clocked cycles up to 255. The read in
+cycle ``r`` returns a fresh sample exactly when ``age >= D + 5`` in cycle
+``r``. A clear is any cycle in which ``rst_q`` is 0, a write to ``DELAY`` is
+made, or ``busy`` is 1. The clear also empties the adaptation pipeline (every
+stage's valid bit is cleared at the end of a clear cycle).
+
+Error and update, for each tap ``k`` with ``x = x_h(n - k)`` and its
+``b``, ``f``::
+
+    e   = x_h(n) - 4 * y                                   (17 bits)
+    P   = e * conj(x)                                      (34 bits, Q2.30)
+          P.re = e.I * x.I + e.Q * x.Q
+          P.im = e.Q * x.I - e.I * x.Q
+    Q   = P >>> 10                                         (24 bits)
+    A   = Q * (256 - f)                                    (33 bits)
+    B   = Q * f
+    s   = 16 + MU
+    dA  = sat((A + (r_A mod 2^s)) >>> s, 14)               entry b
+    dB  = sat((B + (r_B mod 2^s)) >>> s, 14)               entry b + 1
+
+``r_A`` and ``r_B`` are dither words. Adding a uniform dither below the shift
+makes each split update an unbiased stochastic rounding of its exact value, so
+updates smaller than one LSB still move an entry on average (review issue
+"Small LMS updates round to zero"). The dither source is a 31-bit Fibonacci
+LFSR with ``s_next = {s[29:0], s[30] ^ s[27]}``, reset to ``31'h12345678``.
+For tap ``k``, part ``p`` (0 for A, 1 for B) and component ``c`` (0 for I, 1
+for Q), the dither is the state rotated left by ``3 * (4k + 2p + c)`` bits. The
+dither of an update is taken from the LFSR state of the cycle in which F5
+holds it, and the LFSR advances at the end of every cycle in which F5 holds a
+valid update, and at no other time. In bin 15, ``f`` is 0 and ``dB`` is 0, and port B
+makes no write.
+
+Pipeline from the ``fb_*`` pins, feedback at the pins in cycle ``t``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register holds, during cycle
+     - content
+   * - F1
+     - ``t + 1``
+     - feedback register; ``x_h(n)``, ``x_h(n - 1)``, bins and fractions
+   * - F2
+     - ``t + 2``
+     - error ``e``
+   * - F3
+     - ``t + 3``
+     - partial products of ``P``
+   * - F4
+     - ``t + 4``
+     - ``Q``
+   * - F5
+     - ``t + 5``
+     - ``A``, ``B``
+   * - F6
+     - ``t + 6``
+     - ``dA``, ``dB``, entry addresses, entries read one cycle ahead
+   * - loop
+     - written at the end of ``t + 6``
+     - forward, add, write; the table holds the new value from ``t + 7``
+   * - R4
+     - ``t + 8``
+     - the apply unit's read register holds the new value
+
+An update enters F1 as valid when ``fb_valid`` was 1 at the pin, ``ADAPT_EN``
+is 1 and the cycle is not a clear. An update held in F6 is written at the end
+of that cycle unless the cycle is a clear.
+
+The feedback latency, from the ``fb_*`` pins to the updated entry held in the
+apply unit's read register, is 8 cycles (the limit is 9). The first output that
+uses the updated entry leaves the ``out_*`` pins in cycle ``t + 13``; 5 of
+those cycles are the apply path from R4 to the pins. The testbench figure
+``feedback_latency_cycles`` is that output cycle less ``t`` less 5.
+
+Set store and beam switch
+-------------------------
+
+The set store holds tables for 64 beam directions in two 256x128 single-port
+SRAMs, bank 0 for even sets and bank 1 for odd sets. Set ``s`` occupies rows
+``(s >> 1) * 8`` to ``(s >> 1) * 8 + 7`` of bank ``s & 1``. Word ``j`` of a set
+(0 to 7) holds entries ``2j`` and ``2j + 1`` of both taps, so that one word
+moves through the four write ports of the working tables in one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 27:0
+     - tap 0, entry ``2j``
+   * - 55:28
+     - tap 0, entry ``2j + 1``
+   * - 83:56
+     - tap 1, entry ``2j``
+   * - 111:84
+     - tap 1, entry ``2j + 1``
+   * - 127:112
+     - 0
+
+An entry is ``{Q[13:0], I[13:0]}``. With one tap, bits 111:56 are kept as
+written and are not used.
+
+A 10-bit direction code ``d`` brackets sets ``a = d >> 4`` and ``a + 1`` with
+weight ``w = d & 15`` (in sixteenths), so the two sets always lie in different
+banks. Codes 1008 to 1023 use set 63 alone (``w`` taken as 0). For entries
+``A`` of set ``a`` and ``B`` of set ``a + 1``::
+
+    interp(A, B, w) = A + (((B - A) * w) >>> 4)                (I and Q alike)
+
+Beam switch. The switch starts at the end of the first clocked cycle in which
+``switch_q`` is 1 and ``busy`` is 0. ``beam_dir`` is taken at that edge, and
+``busy`` (and so ``beam_busy``) is 1 from the next cycle, called ``S``, until
+the switch ends. The sequence is:
+
+1. Write-back, only while the loaded flag is 1. The correction of the current
+   direction (sets ``a``, ``a + 1``, weight ``w``) is added back to both sets:
+   for each entry, ``c = W - interp(A, B, w)`` (15 bits),
+   ``A' = wrap(A + (((16 - w) * c) >>> 4), 14)`` and
+   ``B' = wrap(B + ((w * c) >>> 4), 14)``, where ``W`` is the working-table
+   entry. For word ``j`` = 0 to 7: both banks are read in cycle ``S + 3j``,
+   the data and the working-table entries (through the adaptation read ports)
+   are registered at the end of ``S + 3j + 1``, and both new words are
+   written in cycle ``S + 3j + 2``. For codes 1008 to 1023 bank 0 is not
+   written.
+2. Load of the new direction (sets ``a'``, ``a' + 1``, weight ``w'``) into the
+   working tables, starting in cycle ``L = S + 24`` after a write-back, else
+   ``L = S``. For word ``j`` = 0 to 7: both banks are read in cycle ``L + j``,
+   the data are registered at the end of ``L + j + 1``, and
+   ``interp(A', B', w')`` of the four entries is written to the working tables
+   at the end of ``L + j + 2``.
+3. ``busy`` is 1 through cycle ``L + 9`` and 0 from ``L + 10``. The loaded
+   flag is set and the current direction becomes the new one.
+
+A switch takes 10 cycles without a write-back and 34 with one. Adaptation makes
+no write while ``busy`` is 1, and every busy cycle is a clear, so feedback of
+samples that passed through the old or a partly loaded table trains nothing
+(review issue "After a beam switch, feedback from the old beam trains the new
+beam's table"). The sample path keeps running through the switch and reads the
+working tables as they are written.
+
+Loaded flag. Reset clears it, with the current direction 0. A host write to
+set ``a`` or ``a + 1`` (``a + 1`` only if ``a < 63``) of the current direction
+clears it too, so a calibrated set is never overwritten by an unloaded table
+(review item R10).
+
+Host access to the set store waits while ``busy`` is 1. An access that is in
+progress when a switch starts is abandoned without effect and made again after
+the switch, so every host access to the set store is ordered after a switch
+that overlaps it. A host write to one entry reads the word, replaces the entry
+and writes the word back.
+
+Capture
+-------
+
+Two 256x64 single-port SRAMs hold 512 consecutive aligned pairs. A start
+command (``CAPTURE`` write with bit 0 set) made in cycle ``W`` sets
+``capture_active``; pair ``i`` (0 to 511) is written in cycle ``W + 1 + i``
+from stage F1 of that cycle, that is the pair of the feedback at the pins in
+cycle ``W + i``. Pair ``i`` is at row ``i[7:0]`` of SRAM ``i[8]``, as
+``{4'b0, y.Q, y.I, x_h.Q, x_h.I}``. ``capture_active`` clears and ``done`` is
+set at the end of cycle ``W + 512``. A start while a capture is active is
+ignored. ``capture_active`` keeps the partition clock on, so a capture is never
+split across slots (review issue "Clock gating stops a capture part way").
+Host reads of the capture memory wait until no capture is active.
+
+Register block
+--------------
+
+The register bus is a four-phase handshake (see the interface description,
+section "Register bus of the partition"). A register write takes effect at the
+end of the cycle before ``reg_ack`` rises at the pin. The register map is in
+the interface description.
+
+Resets
+------
+
+``dpd_rst_n`` resets the ``dpd_clk`` domain and ``hresetn`` the ``hclk``
+domain. Both are active low and asynchronous at the pins. Each is synchronized
+in its own domain by a two-flop reset synchronizer and then acts
+synchronously, because ASAP7 has no scan flip-flop with an asynchronous reset.
+The synchronized ``dpd_clk`` reset runs through a pipeline of 3 registers to
+the partitions' ``rst_n`` ports, and the top's own ``dpd_clk`` port logic
+(sample registers, beam buffer and sequencer, bridge half, router) is released
+from the last stage of that pipeline, so the top and every chain leave reset on
+the same edge and no port accepts a transfer earlier (review item R8).
+
+Let ``R`` be the first cycle after a reset in which ``beam_ready`` is 1. The
+``rst_n`` ports of the partitions are 1 from cycle ``R - 1``, so the
+partitions' ``rst_q`` is 1 from cycle ``R``. The top's port registers (sample,
+beam buffer, sequencer, bridge half) use a copy of ``rst_q`` (the pipeline's
+last stage registered once more), and ``beam_ready`` is that last stage
+registered, so the partitions and the top's port registers load their first
+values at the end of cycle ``R``. A sample or transfer offered in cycle ``R``
+or later is taken, and one offered earlier is ignored.
+
+Inside the partition ``clock_on`` resets to 1 and is held on through the reset
+and 4 cycles after it, and the registers that carry ``rst_n`` are never gated,
+so every gated register sees the reset (review item R1).
+
+Minimum reset lengths, derived from the stages that each reset must pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - path to clear
+     - minimum low time
+   * - ``dpd_rst_n``
+     - synchronizer (2 + 1 for the asynchronous edge), pipeline (3), partition
+       input register (1), ``clock_on`` (1), gate (1), 2 gated edges; then the
+       bridge: its ``hclk`` half must see the reset through a 2-flop
+       synchronizer (3 ``hclk`` cycles)
+     - 12 ``dpd_clk`` cycles and 4 ``hclk`` cycles, whichever is longer
+   * - ``hresetn``
+     - synchronizer (3 ``hclk`` cycles); the ``dpd_clk`` half sees it through
+       its synchronizer (3 ``dpd_clk`` cycles), finishing first any partition
+       access in flight (at most 4 cycles after the partition's ``reg_ack``)
+     - 4 ``hclk`` cycles
+
+Register bridge reset rules:
+
+* The toggle, synchronizer and last-seen flops of both bridge halves are
+  cleared while either reset is asserted (as seen in each domain), so no access
+  is replayed after a reset of one domain (review item R6).
+* The ``dpd_clk`` half latches a reset request from the ``hclk`` domain and
+  keeps it until any access in progress has completed at the partition (its
+  four-phase handshake returned to idle) and the half has been cleared. Its
+  reset-done flag is 0 from the request until then (review issue "A
+  minimum-length hresetn during a slow chain access").
+* The ``hclk`` half answers ERROR to every access, and ignores the
+  acknowledge toggle, until the reset-done flag of the ``dpd_clk`` half has
+  been synchronized back after the last reset of either domain.
+
+Top datapath
+------------
+
+Sample spine. ``din_*`` of chain ``c`` is registered at the west edge, in a
+register gated by the chain's ``clock_on``, and drives the chain's ``in_*``
+ports. The chain's ``out_*`` ports are registered at the east edge, gated
+alike, and drive ``dout_*``. Top latency from ``din_*`` to ``dout_*`` is 11
+cycles on every chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - top input register at the west edge
+     - 1
+   * - partition (R1 to R9)
+     - 9
+   * - top output register at the east edge
+     - 1
+   * - total
+     - 11
+
+The limit is 14, equal on all chains. Three cycles are spare for spine relay
+registers, which would be added to every chain alike.
+
+Feedback router. Two observation-receiver streams ``s`` (0, 1) enter at the
+south pins. Register ``FB_ROUTE`` assigns each stream to one chain and enables
+it; a chain fed by stream 0 ignores stream 1. Each stream runs a 4-tap
+fractional-delay FIR with real coefficients ``h_c[0..3]`` of its chain ``c``,
+then a complex gain ``G_c`` of that chain, which removes the observation
+path's gain and phase (review item R4)::
+
+    v(n)  = fb sample of the stream, 0 when fb_valid is 0
+    z     = sat((sum over t of h_c[t] * v(n - t) + 512) >>> 10, 14)   (I, Q alike)
+    u.I   = sat((z.I * G.I - z.Q * G.Q + 512) >>> 10, 14)
+    u.Q   = sat((z.I * G.Q + z.Q * G.I + 512) >>> 10, 14)
+
+``v(n - t)`` counts cycles of ``dpd_clk`` (the router is not gated). The
+result, with ``fb_valid`` delayed alike, is registered into the chain's
+``fb_*`` ports in a register gated by the chain's ``clock_on``. A chain that no
+enabled stream feeds gets ``fb_valid`` = 0 and zero data. From the top
+``fb_*`` pins to the chain's ``fb_*`` ports takes 6 cycles: input register,
+FIR products, FIR sum, gain products, gain sum, spine register.
+
+Beam sequencer. Transfers (chain, direction) are accepted at the west pins in a
+cycle where ``beam_valid`` and ``beam_ready`` are 1, into a two-entry buffer.
+In every cycle the head entry moves into its chain's pending slot, replacing
+any pending direction of that chain, so the buffer never blocks and
+``beam_ready`` (a register, 0 in reset) is 1 after reset (review issue "A beam
+transfer accepted before a strobe can miss that strobe"). ``beam_strobe`` is
+registered and delayed by 2 cycles, so that every transfer accepted in the
+cycle of the strobe or earlier is pending when the strobe acts: at the delayed
+strobe each chain's pending direction moves to its issue slot (replacing one
+not yet issued). An issued direction drives ``beam_dir`` and raises
+``beam_switch`` to the chain when its ``beam_busy`` is 0; ``beam_switch`` is
+held until ``beam_busy`` is seen at 1 (review item R2). Strobes must be at
+least 64 cycles apart (the guard window).
+
+Floorplan and clocking
+----------------------
+
+The die is a 2:1 rectangle with partitions in two rows of four, chains 0 to 3
+in the north row and 4 to 7 in the south row, west to east. The north row is
+mirrored about the x axis, so that each partition's pin edge faces the spine
+between the rows. The spine holds the top logic, with the bridge, sequencer
+and router in its middle and the sample port registers at its west and east
+ends. AHB-Lite enters on the north edge through the channel between chains 1
+and 2, and feedback, TDD and ``dpd_clk`` on the south edge through the channel
+between chains 5 and 6. Channels are 10 um wide (at most 12).
+
+In the partition the five SRAMs stand upright along the outer edge with their
+pins facing the logic, the history buffer in the middle, nearest the
+adaptation datapath. Port registers and the apply datapath lie along the pin
+edge, and the working tables with the update loop in the centre.
+
+The outline is derived at RTL freeze from the measured cell area at 52%
+utilization; the figures stand in the run records until then.
