@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was worked through with concrete cases against the requirements:
+area and pins against the floorplan, timing budgets across the boundary and the
+corners, the clock and power plans, and the design's own hazards. Each fault
+below was shown by its failing case, and the specification carries the fix.
+The last column names the bench run (``+test=NAME`` of ``dpd_chain_tb`` or
+``huila_dpd_tb``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Power-up with all chains in the receive slot: every enable term is 0,
+       so no gated flop sees an edge while ``rst_n`` is low, and tables and
+       handshake outputs stay unknown. A reset in mid-slot fails alike.
+     - serious
+     - ``clock_on`` resets to 1 and holds through reset and 4 cycles after;
+       the registers carrying ``rst_n`` are never gated.
+     - four-state reset simulation; ``huila_dpd_tb`` resets; ``dpd_chain_tb``
+       reset
+   * - R2
+     - A one-cycle ``beam_switch`` to a gated chain is lost, and a one-cycle
+       enable term cannot keep the clock on through a 40-cycle switch.
+     - serious
+     - ``beam_switch`` is a level held until ``beam_busy`` rises, and both are
+       enable terms.
+     - ``dpd_chain_tb`` switch; ``huila_dpd_tb`` beam
+   * - R3
+     - 941 - 420 - 420 - 28 = 73 ps from ``beam_chain`` to a combinational
+       ``beam_ready``, against about 300 ps of wire and logic.
+     - serious
+     - two-entry buffer at the west pins with a registered ``beam_ready``.
+     - sign-off timing of the beam ports; ``huila_dpd_tb`` beam
+   * - R4
+     - Real feedback normalization leaves the observation path's phase; at 120
+       degrees the LMS update factor exceeds 1 and entries grow until they
+       wrap.
+     - serious
+     - complex gain per chain after the router's FIR.
+     - ``huila_dpd_tb`` rotated loop
+   * - R5
+     - A history buffer indexed by valid samples pairs the slot's last
+       feedback with one stale sample and starts the next slot misaligned.
+     - serious
+     - history written in every clocked cycle, zero where ``in_valid`` is 0.
+     - ``dpd_chain_tb`` tdd
+   * - R6
+     - After an odd number of accesses a reset of one domain clears one
+       toggle only, and the held access is executed again after release.
+     - serious
+     - both halves' toggle, synchronizer and last-seen flops cleared while
+       either reset is asserted; ERROR until reset-done returns.
+     - ``huila_dpd_tb`` resets
+   * - R7
+     - With a 40-cycle TDD lead and D = 16, the clock stops before the last
+       sample leaves; with D = 100 the last feedback is lost.
+     - serious
+     - the drain counter also restarts on every valid input sample.
+     - ``dpd_chain_tb`` tdd; ``huila_dpd_tb`` tdd
+   * - R8
+     - The top's west registers leave reset two cycles before the partitions
+       and a sample offered then is accepted and cleared.
+     - serious
+     - the top's port logic is released from the last stage of the reset
+       pipeline; ``beam_ready`` marks the first accepting cycle.
+     - ``huila_dpd_tb`` resets
+   * - R9
+     - A saturating accumulate adds about 130 to 176 ps to the update loop;
+       with 80 ps kept, the ECO ends near -56 ps with placement frozen.
+     - serious
+     - at least 170 ps of loop slack at SS after routing and free sites
+       beside the accumulators, tried on the placed base.
+     - loop slack report at placement and after routing
+   * - R10
+     - The first switch after reset writes the identity table over
+       calibrated set 0.
+     - moderate
+     - a loaded flag gates the write-back.
+     - ``dpd_chain_tb`` switch
+   * - R11
+     - With 70% of the period outside, the partition keeps 254 ps for its
+       clock insertion of 200 to 270 ps and its clock-to-output.
+     - moderate
+     - the partition takes 45% of each port path.
+     - partition port timing at sign-off; flat timing across the hierarchy
+   * - C1
+     - Updates below half an LSB round to zero in the 14-bit entries, so a
+       gain error up to 25% at low amplitude is never corrected; truncation
+       instead drifts every entry downward.
+     - serious
+     - unbiased dither below the step-size shift before each split update is
+       rounded, from a seeded LFSR that the model repeats.
+     - ``dpd_chain_tb`` dither
+   * - C2
+     - With D = 200, about 200 cycles of feedback after a switch belong to
+       samples sent through the old or a partly loaded table, and train the
+       new direction's entries.
+     - serious
+     - every busy cycle clears history freshness and the adaptation
+       pipeline, so only samples that used the new table train it.
+     - ``dpd_chain_tb`` switch
+   * - C3
+     - A minimum-length ``hresetn`` during a set-store access held up by a
+       switch clears the ``hclk`` toggle while the ``dpd_clk`` half still
+       waits, leaving the toggles out of step: AHB hangs or a phantom access
+       runs.
+     - serious
+     - the ``dpd_clk`` half latches the reset request until its access has
+       ended and it has been cleared, and holds reset-done low until then.
+     - ``huila_dpd_tb`` resets
+   * - C4
+     - Raising D between slots makes the next slot read the previous slot's
+       history against new feedback, adding about 0.25 of gain.
+     - serious
+     - history samples written before the last reset, DELAY write or switch
+       are taken as zero (the age counter).
+     - ``dpd_chain_tb`` tdd
+   * - C5
+     - A transfer accepted before a strobe sits behind another for a busy
+       pending slot and misses the strobe.
+     - moderate
+     - a newer direction replaces the pending one, so the buffer never
+       blocks, and the strobe is delayed by the buffer's transit.
+     - ``huila_dpd_tb`` beam
+   * - C6
+     - The enable has no capture term, so a capture started near a slot's end
+       is split across two slots and reports 512 pairs that are not
+       consecutive.
+     - moderate
+     - ``capture_active`` is an enable term.
+     - ``dpd_chain_tb`` capture
