@@ -31,6 +31,7 @@ module dpd_adapt
   logic [HISTORY_POINTER_WIDTH-1:0] read_pointer;
   logic                             read_half;
   logic [HISTORY_DATA_WIDTH-1:0]    read_data;
+  logic                             restart;
   logic [AGE_WIDTH-1:0]             age;
   logic [AGE_WIDTH-1:0]             age_now;
   logic                             fresh;
@@ -84,8 +85,16 @@ module dpd_adapt
   );
 
   // freshness
+  // The pointer stands still through reset, so the sample that the first
+  // read after reset would find was never written. The first cycle after
+  // reset therefore counts as a clear here, which gives the same result as
+  // a pointer that advanced through reset over zero samples.
+  always_ff @(posedge clk) begin
+    restart <= !rst_n;
+  end
+
   always_comb begin
-    if (clear) begin
+    if (clear || restart) begin
       age_now = '0;
     end else if (age == '1) begin
       age_now = age;
