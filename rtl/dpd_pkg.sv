@@ -28,16 +28,13 @@ package dpd_pkg;
   parameter int AGE_WIDTH = 8;
 
   // history buffer, two samples a word
-  parameter int HISTORY_SAMPLES = 256;
   parameter int HISTORY_POINTER_WIDTH = 8;
-  parameter int HISTORY_ADDRESS_WIDTH = 7;
   parameter int HISTORY_DATA_WIDTH = 64;
   parameter int HISTORY_READ_OFFSET = 5;
 
   // set store
   parameter int NUM_SETS = 64;
   parameter int DIRECTION_WIDTH = 10;
-  parameter int SET_WORDS = 8;
   parameter int SET_WORD_WIDTH = 128;
   parameter int SET_ADDRESS_WIDTH = 8;
 
