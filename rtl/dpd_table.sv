@@ -33,7 +33,14 @@ module dpd_table
   localparam logic [ENTRY_WIDTH-1:0] RESET_VALUE = (TAP == 0) ? ENTRY_UNITY : ENTRY_ZERO;
 
   logic [ENTRY_WIDTH-1:0]               entries [NUM_BINS];
-  logic [ENTRY_WIDTH-1:0]               entries_above [NUM_BINS];
+  logic [ENTRY_WIDTH-1:0]               even [NUM_BINS/2];
+  logic [ENTRY_WIDTH-1:0]               odd [NUM_BINS/2];
+  logic [BIN_WIDTH-2:0]                 apply_even_index;
+  logic [BIN_WIDTH-2:0]                 adapt_even_index;
+  logic [ENTRY_WIDTH-1:0]               apply_even;
+  logic [ENTRY_WIDTH-1:0]               apply_odd;
+  logic [ENTRY_WIDTH-1:0]               adapt_even;
+  logic [ENTRY_WIDTH-1:0]               adapt_odd;
   logic [ENTRY_WIDTH-1:0]               ahead_lo;
   logic [ENTRY_WIDTH-1:0]               ahead_hi;
   logic [ENTRY_WIDTH-1:0]               sum_lo;
@@ -41,14 +48,25 @@ module dpd_table
   logic [BIN_WIDTH-1:0]                 update_bin_above;
 
   // read ports
-  for (genvar e = 0; e < NUM_BINS; e++) begin : g_above
-    assign entries_above[e] = entries[(e + 1) % NUM_BINS];
+  // Entries b and b + 1 are always one even and one odd entry, so each
+  // pair port reads the two halves with 8 to 1 multiplexers and swaps them.
+  for (genvar j = 0; j < NUM_BINS / 2; j++) begin : g_half
+    assign even[j] = entries[2 * j];
+    assign odd[j] = entries[2 * j + 1];
   end
 
-  assign apply_lo = entries[apply_bin];
-  assign apply_hi = entries_above[apply_bin];
-  assign adapt_lo = entries[adapt_bin];
-  assign adapt_hi = entries_above[adapt_bin];
+  assign apply_even_index = apply_bin[3:1] + apply_bin[0];
+  assign apply_even = even[apply_even_index];
+  assign apply_odd = odd[apply_bin[3:1]];
+  assign apply_lo = apply_bin[0] ? apply_odd : apply_even;
+  assign apply_hi = apply_bin[0] ? apply_even : apply_odd;
+
+  assign adapt_even_index = adapt_bin[3:1] + adapt_bin[0];
+  assign adapt_even = even[adapt_even_index];
+  assign adapt_odd = odd[adapt_bin[3:1]];
+  assign adapt_lo = adapt_bin[0] ? adapt_odd : adapt_even;
+  assign adapt_hi = adapt_bin[0] ? adapt_even : adapt_odd;
+
   assign host_value = entries[host_entry];
 
   // accumulate, I and Q wrap apart
