@@ -1,0 +1,187 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD ?= build
+THREADS ?= 8
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+include tools/tools.mk
+
+LEVELS := dpd_chain huila_dpd
+STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
+
+# libraries
+LIB_DIR := $(PLATFORM)/lib/NLDM
+SRAMS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+cell_libs = $(foreach vt,LVT RVT SLVT,\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SRAM_LIBS := $(foreach m,$(SRAMS),$(LIB_DIR)/$(m).lib)
+SRAM_LEFS := $(foreach m,$(SRAMS),$(PLATFORM)/lef/$(m).lef)
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+# sources from the design description, SRAM models left to their Liberty views
+design_files = $(if $(wildcard designs/$(1).json),$(shell $(PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(f for f in d["files"] if not f.startswith("macros/")))' designs/$(1).json))
+RTL_dpd_chain ?= $(call design_files,dpd_chain)
+RTL_huila_dpd ?= $(call design_files,huila_dpd)
+
+# the partition is a hardened block at the top
+BLOCK_LIB := $(BUILD)/dpd_chain/abstract/dpd_chain.lib
+BLOCK_LEF := $(BUILD)/dpd_chain/abstract/dpd_chain.lef
+LIBS_dpd_chain := $(call cell_libs,SS) $(SRAM_LIBS)
+LIBS_huila_dpd := $(call cell_libs,SS) $(BLOCK_LIB)
+LEFS_dpd_chain := $(SRAM_LEFS)
+LEFS_huila_dpd := $(BLOCK_LEF)
+BLACKBOX_huila_dpd := dpd_chain
+CONSTRAINTS_dpd_chain := constraints/asap7.sdc constraints/dpd_chain.ports.sdc
+CONSTRAINTS_huila_dpd := constraints/asap7.sdc constraints/huila_dpd.ports.sdc
+
+# a stamp holds the hashes of its inputs and is rewritten only when they
+# change, so a stage runs again on new content and never on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); printf '%s\n' $(1); } > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE all flow
+all: flow
+flow: $(foreach level,$(LEVELS),detail_place-$(level))
+
+# synthesis
+define synth_rules
+$(BUILD)/$(1)/synth.sum: $$(RTL_$(1)) tools/synth.tcl constraints/$(1).func.sdc $$(CONSTRAINTS_$(1)) $$(LIBS_$(1)) FORCE
+	$$(call stamp,$(1) $$(DONT_USE) $$(BLACKBOX_$(1)))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
+	@echo "$(1): synthesis"
+	@mkdir -p $$(@D)
+	@SYNTH_TOP=$(1) SYNTH_RESULTS=$$(@D) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$$(LIBS_$(1))" SYNTH_DONT_USE="$$(DONT_USE)" SYNTH_INCLUDE="rtl" \
+	SYNTH_BLACKBOX="$$(BLACKBOX_$(1))" SYNTH_FILES="$$(RTL_$(1))" \
+	SYNTH_SDC=constraints/$(1).func.sdc \
+	$$(SYNTHESIZE) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-040' $$(@D)/synth.log
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# layout stages, each from the database of the one before
+PNR_ENV = LEVEL=$(1) TOP=$(1) RESULTS=$(BUILD)/$(1) THREADS=$(THREADS) \
+	NETLIST=$(BUILD)/$(1)/synth.v SDC=$(if $(SDC_$(1)),$(SDC_$(1)),constraints/$(1).func.sdc) \
+	SLOW_LIBS="$(LIBS_$(1))" MACRO_LEFS="$(LEFS_$(1))" DONT_USE="$(DONT_USE)" EXTRA_SETTINGS="$(EXTRA_SETTINGS)"
+
+define stage_rules
+$(BUILD)/$(1)/$(2).sum: $(3) flow/$(2).tcl flow/common.tcl flow/$(1).tcl \
+		$(if $(SDC_$(1)),$(SDC_$(1)),constraints/$(1).func.sdc) $$(CONSTRAINTS_$(1)) \
+		$$(LIBS_$(1)) $$(LEFS_$(1)) $(EXTRA_SETTINGS) FORCE
+	$$(call stamp,$(1) $(2) $(THREADS))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
+	@echo "$(1): $(2)"
+	@$(call PNR_ENV,$(1)) $$(PNR) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { grep -E 'Error|ERROR' $(BUILD)/$(1)/$(2).log | tail -20; exit 1; }
+	@cat $(BUILD)/$(1)/$(2).rpt
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(BUILD)/$(1)/$(2).odb
+endef
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,$(BUILD)/$(level)/synth.v)))
+$(foreach level,$(LEVELS),$(foreach pair,pdn:floorplan scan_swap:pdn global_place:scan_swap scan_stitch:global_place detail_place:scan_stitch,\
+	$(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(pair))),$(BUILD)/$(level)/$(word 2,$(subst :, ,$(pair))).odb))))
+
+.PHONY: place-dpd_chain place-huila_dpd
+place-dpd_chain: detail_place-dpd_chain
+place-huila_dpd: detail_place-huila_dpd
+
+# partition views for the top, one session a corner
+CORNERS := SS TT FF
+$(BUILD)/dpd_chain/abstract.sum: $(BUILD)/dpd_chain/detail_place.odb flow/abstract.tcl flow/common.tcl flow/dpd_chain.tcl \
+		constraints/dpd_chain.func.sdc $(CONSTRAINTS_dpd_chain) FORCE
+	$(call stamp,abstract $(CORNERS))
+
+$(BLOCK_LEF) $(BLOCK_LIB) &: $(BUILD)/dpd_chain/abstract.sum
+	@echo "dpd_chain: abstract"
+	@mkdir -p $(BUILD)/dpd_chain/abstract
+	@for corner in $(CORNERS); do \
+		case $$corner in SS) libs="$(call cell_libs,SS)";; TT) libs="$(call cell_libs,TT)";; FF) libs="$(call cell_libs,FF)";; esac; \
+		$(call PNR_ENV,dpd_chain) SLOW_LIBS="$$libs $(SRAM_LIBS)" CORNER=$$corner \
+		$(PNR) flow/abstract.tcl > $(BUILD)/dpd_chain/abstract/$$corner.log 2>&1 || { tail -20 $(BUILD)/dpd_chain/abstract/$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/dpd_chain/abstract/dpd_chain_SS.lib $(BLOCK_LIB)
+
+.PHONY: abstract-dpd_chain
+abstract-dpd_chain: $(BLOCK_LIB) $(BLOCK_LEF)
+
+# equivalence of the placed partition with the RTL
+$(BUILD)/dpd_chain/equivalence/pass: $(BUILD)/dpd_chain/detail_place.odb tools/equivalence.sh $(RTL_dpd_chain)
+	$(EQUIVALENCE) dpd_chain $(BUILD)/dpd_chain "$(RTL_dpd_chain)" "$(LIBS_dpd_chain)" $(THREADS)
+	touch $@
+
+.PHONY: equivalence-dpd_chain
+equivalence-dpd_chain: $(BUILD)/dpd_chain/equivalence/pass
+
+# sign-off's early run on the placed layout
+.PHONY: $(foreach level,$(LEVELS),early-$(level))
+$(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/detail_place.odb
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/detail_place.def
+
+# floorplan and scan targets on the placed layout
+.PHONY: $(foreach level,$(LEVELS),floorplan-check-$(level)) floorplan-check-fails
+$(foreach level,$(LEVELS),floorplan-check-$(level)): floorplan-check-%: $(BUILD)/%/detail_place.odb
+	LEVEL=$* DEF=$(BUILD)/$*/detail_place.def LEFS="$(LEFS_$*)" $(OPENROAD) -exit -no_init checks/floorplan_check.tcl
+
+# the check must reject a placed partition with a turned macro and a broken chain
+floorplan-check-fails: $(BUILD)/dpd_chain/detail_place.odb
+	mkdir -p $(BUILD)/cases
+	LEVEL=dpd_chain DEF=$(BUILD)/dpd_chain/detail_place.def OUT=$(BUILD)/cases/floorplan_bad.def LEFS="$(LEFS_dpd_chain)" \
+		$(OPENROAD) -exit -no_init tests/cases/floorplan_bad.tcl
+	if LEVEL=dpd_chain DEF=$(BUILD)/cases/floorplan_bad.def LEFS="$(LEFS_dpd_chain)" \
+		$(OPENROAD) -exit -no_init checks/floorplan_check.tcl > $(BUILD)/cases/floorplan_bad.log 2>&1; then \
+		echo "floorplan check passed a bad floorplan"; exit 1; fi
+	grep -E '^FAIL' $(BUILD)/cases/floorplan_bad.log
+
+# the flow must stop on each of these partition inputs.
+CASES := unmatched_constraint:floorplan unconstrained_endpoint:floorplan illegal_macro:floorplan open_supply:pdn
+.PHONY: flow-stops
+flow-stops: $(BUILD)/dpd_chain/synth.v
+	for entry in $(CASES); do \
+		case=$${entry%%:*}; stage=$${entry##*:}; dir=$(BUILD)/cases/$$case; mkdir -p $$dir; \
+		sdc=constraints/dpd_chain.func.sdc; settings=; \
+		[ -f tests/cases/$$case.sdc ] && sdc=tests/cases/$$case.sdc; \
+		[ -f tests/cases/$$case.tcl ] && settings=tests/cases/$$case.tcl; \
+		cp $(BUILD)/dpd_chain/synth.v $$dir/synth.v; \
+		[ $$stage = pdn ] && { LEVEL=dpd_chain TOP=dpd_chain RESULTS=$$dir THREADS=$(THREADS) NETLIST=$$dir/synth.v SDC=constraints/dpd_chain.func.sdc \
+			SLOW_LIBS="$(LIBS_dpd_chain)" MACRO_LEFS="$(LEFS_dpd_chain)" DONT_USE="$(DONT_USE)" EXTRA_SETTINGS= $(PNR) flow/floorplan.tcl > $$dir/floorplan.log 2>&1; }; \
+		if LEVEL=dpd_chain TOP=dpd_chain RESULTS=$$dir THREADS=$(THREADS) NETLIST=$$dir/synth.v SDC=$$sdc \
+			SLOW_LIBS="$(LIBS_dpd_chain)" MACRO_LEFS="$(LEFS_dpd_chain)" DONT_USE="$(DONT_USE)" EXTRA_SETTINGS=$$settings \
+			$(PNR) flow/$$stage.tcl > $$dir/$$stage.log 2>&1; then \
+			echo "$$case: the flow did not stop"; exit 1; fi; \
+		echo "$$case: $$(grep -m1 -E '^Error' $$dir/$$stage.log)"; \
+	done
+
+# the partition cell count at each tap count
+.PHONY: tap-counts
+tap-counts:
+	for taps in 1 2; do \
+		dir=$(BUILD)/taps$$taps; mkdir -p $$dir/rtl; \
+		sed -E "s/(NUM_TAPS *= *)[0-9]+/\1$$taps/" rtl/dpd_pkg.sv > $$dir/rtl/dpd_pkg.sv; \
+		SYNTH_TOP=dpd_chain SYNTH_RESULTS=$$dir SYNTH_THREADS=$(THREADS) \
+		SYNTH_LIBS="$(LIBS_dpd_chain)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_INCLUDE="rtl" SYNTH_BLACKBOX= \
+		SYNTH_FILES="$$dir/rtl/dpd_pkg.sv $(filter-out rtl/dpd_pkg.sv,$(RTL_dpd_chain))" \
+		SYNTH_SDC=constraints/dpd_chain.func.sdc $(SYNTHESIZE) > $$dir/synth.log 2>&1; \
+		echo "NUM_TAPS=$$taps $$(grep -E '^cells' $$dir/synth.log)"; \
+	done
+
+.PHONY: clean
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/cases $(BUILD)/taps1 $(BUILD)/taps2

@@ -1,0 +1,292 @@
+set level $::env(LEVEL)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# targets of the specification
+set targets {
+    dpd_chain {utilization 52.0 tolerance 2.0 top_layer M6}
+    huila_dpd {ratio 2.0 channel_most 12.0 top_layer M7}
+}
+set target [dict get $targets $level]
+
+set failures 0
+proc verdict {name ok detail} {
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr ::failures
+    }
+}
+
+# every check runs inside catch, so a check that cannot run fails.
+proc check {name body} {
+    if {[catch {uplevel 1 $body} message]} {
+        verdict $name 0 "could not run: $message"
+    }
+}
+
+source flow/$level.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+proc um {value} {
+    expr {$value / double($::dbu)}
+}
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    } else {
+        lappend cells $inst
+    }
+}
+proc sorted_macros {master_name} {
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+        [lsearch -all -inline -not [lmap inst $::macros {
+            expr {[[$inst getMaster] getName] eq $master_name ? $inst : ""}
+        }] ""]
+}
+
+check placement {
+    set unplaced [llength [lsearch -all -inline -not [lmap inst [$block getInsts] {$inst isPlaced}] 1]]
+    verdict placement [expr {$unplaced == 0}] "$unplaced instances unplaced"
+}
+
+if {$level eq "dpd_chain"} {
+    check utilization {
+        set area 0.0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+        }
+        set percent [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+        set goal [dict get $target utilization]
+        verdict utilization [expr {abs($percent - $goal) <= [dict get $target tolerance]}] \
+            [format "%.1f%% of the core, target %.1f%%" $percent $goal]
+        verdict utilization_setting [expr {abs(100.0 * $utilization - $goal) < 0.01}] \
+            "flow setting [expr {100.0 * $utilization}]%"
+    }
+
+    check macro_row {
+        set faults {}
+        set bottom [um [expr {[$core yMin]}]]
+        foreach entry $macro_row {
+            lassign $entry master_name index orient
+            set inst [lindex [sorted_macros $master_name] $index]
+            if {$inst eq ""} {
+                lappend faults "$master_name $index missing"
+                continue
+            }
+            if {[$inst getOrient] ne $orient} {
+                lappend faults "[$inst getName] is [$inst getOrient], not $orient"
+            }
+            set gap [expr {[um [[$inst getBBox] yMin]] - $bottom}]
+            if {$gap > $macro_halo + 0.3} {
+                lappend faults [format "%s stands %.2f um above the outer edge" [$inst getName] $gap]
+            }
+        }
+        verdict macro_row [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : "[llength $macro_row] macros upright on the outer edge, pins facing the logic"}]
+    }
+
+    check pin_side {
+        set off {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach bpin [$bterm getBPins] {
+                set box [$bpin getBBox]
+                if {[$box yMax] != [$die yMax]} {
+                    lappend off [$bterm getName]
+                }
+            }
+        }
+        verdict pin_side [expr {![llength $off]}] "[llength $off] pins off the $pin_edge edge [lrange $off 0 4]"
+    }
+} else {
+    check outline {
+        set ratio [expr {[$die dx] / double([$die dy])}]
+        verdict die_ratio [expr {abs($ratio - [dict get $target ratio]) < 0.02}] [format "%.3f" $ratio]
+    }
+
+    check block_rows {
+        set chains [sorted_macros $block_cell]
+        set faults {}
+        set gaps {}
+        for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+            set inst [lindex $chains $chain]
+            set orient [expr {$chain < 4 ? "MX" : "R0"}]
+            if {[$inst getOrient] ne $orient} {
+                lappend faults "[$inst getName] is [$inst getOrient], not $orient"
+            }
+            if {$chain % 4} {
+                set west [lindex $chains [expr {$chain - 1}]]
+                lappend gaps [um [expr {[[$inst getBBox] xMin] - [[$west getBBox] xMax]}]]
+            }
+        }
+        if {[llength $chains] != 8} {
+            lappend faults "[llength $chains] blocks"
+        }
+        set widest [tcl::mathfunc::max {*}$gaps]
+        if {$widest > [dict get $target channel_most]} {
+            lappend faults "channel of $widest um"
+        }
+        verdict block_rows [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : "two rows of four, pins toward the spine, channels up to $widest um"}]
+    }
+
+    check pin_sides {
+        set faults 0
+        foreach {place ports} $pin_places {
+            foreach pattern $ports {
+                foreach bterm [$block getBTerms] {
+                    if {![string match $pattern [$bterm getName]]} {
+                        continue
+                    }
+                    set box [lindex [$bterm getBPins] 0 ]
+                    set box [$box getBBox]
+                    set side [expr {[$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" : [$box yMax] == [$die yMax] ? "north" : "south"}]
+                    if {$side ne $place} {
+                        incr faults
+                    }
+                }
+            }
+        }
+        verdict pin_sides [expr {$faults == 0}] "$faults pins off their edge"
+    }
+}
+
+check keep_out {
+    set inside 0
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set halo [expr {round($macro_halo * $dbu) - 1}]
+        foreach inst $cells {
+            set cell [$inst getBBox]
+            if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo &&
+                [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
+                incr inside
+            }
+        }
+    }
+    verdict keep_out [expr {$inside == 0}] "$inside cells within $macro_halo um of a macro"
+}
+
+check routing_layers {
+    set top [dict get $target top_layer]
+    set tech [[ord::get_db] getTech]
+    set limit [[$tech findLayer $top] getRoutingLevel]
+    set setting [[$tech findLayer [lindex [split $routing_layers -] 1]] getRoutingLevel]
+    set high 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getRoutingLevel] > $limit} {
+                    incr high
+                }
+            }
+        }
+    }
+    verdict routing_layers [expr {$setting <= $limit && $high == 0}] "flow routes up to [lindex [split $routing_layers -] 1], $high pins above $top"
+}
+
+# loads of a net, looking through buffers and inverters that repair may have added
+proc loads_through_buffers {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach bterm [$current getBTerms] {
+            lappend found $bterm
+        }
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+check scan_chains {
+    set stitched {}
+    set faults {}
+    foreach chain $scan_chains {
+        lassign $chain clock index
+        set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+        set out_port "scan_out\[$index\]"
+        set length 0
+        set last ""
+        set ended 0
+        while {!$ended} {
+            set next ""
+            foreach load [loads_through_buffers $net] {
+                if {[string match *dbBTerm* $load]} {
+                    if {[$load getName] eq $out_port} {
+                        set ended 1
+                    }
+                } elseif {[[$load getMTerm] getName] eq "SI" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                    set next [$load getInst]
+                }
+            }
+            if {$ended || $next eq "" || [dict exists $stitched [$next getName]]} {
+                break
+            }
+            dict set stitched [$next getName] $index
+            incr length
+            set last $next
+            set net [[$next findITerm QN] getNet]
+        }
+        if {!$ended} {
+            lappend faults "chain $index does not reach $out_port"
+        } elseif {[string match *stage_first* [$last getName]]} {
+            lappend faults "chain $index ends on synchronizer stage [$last getName]"
+        }
+        puts "chain $index: $length flops"
+    }
+    set loose 0
+    set plain 0
+    foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && ![dict exists $stitched [$inst getName]]} {
+            incr loose
+        }
+        if {[string match DFFHQN* $master]} {
+            incr plain
+        }
+    }
+    if {$loose} {
+        lappend faults "$loose scan flops on no chain"
+    }
+    if {$plain} {
+        lappend faults "$plain flops without scan"
+    }
+    verdict scan_chains [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : "[llength $scan_chains] chains, [dict size $stitched] flops"}]
+}
+
+if {$failures} {
+    puts "floorplan check: $failures failed"
+    exit 1
+}
+puts "floorplan check: all passed"

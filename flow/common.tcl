@@ -1,0 +1,172 @@
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+set_thread_count $::env(THREADS)
+
+source flow/$level.tcl
+if {[info exists ::env(EXTRA_SETTINGS)] && $::env(EXTRA_SETTINGS) ne ""} {
+    source $::env(EXTRA_SETTINGS)
+}
+
+# technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+
+# slow corner only until the clock tree is built
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+}
+
+proc load_design {stage} {
+    read_db $::results/$stage.odb
+    read_constraints
+    source $::platform/setRC.tcl
+}
+
+# queries in the constraints stop the run when they match nothing, because a
+# warning alone lets a misspelt port go untimed.
+proc read_constraints {} {
+    foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        if {[info commands ::strict_$query] eq ""} {
+            rename ::$query ::strict_$query
+            proc ::$query {args} [string map [list QUERY $query] {
+                set found [::strict_QUERY {*}$args]
+                if {[llength $found] == 0 && "-quiet" ni $args} {
+                    error "constraint matches nothing: QUERY $args"
+                }
+                return $found
+            }]
+        }
+    }
+    read_sdc $::env(SDC)
+    foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename ::$query {}
+        rename ::strict_$query ::$query
+    }
+    if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks]} {
+        error "constraints leave ports or clocks untimed"
+    }
+    check_endpoints
+}
+
+# scan inputs that are not stitched yet are the only endpoints allowed to stay untimed.
+proc check_endpoints {} {
+    sta::with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+    set block [ord::get_db_block]
+    set untimed {}
+    foreach line [split $text \n] {
+        if {![regexp {^\s+(\S+)$} $line -> name]} {
+            continue
+        }
+        if {[regexp {^(.*)/SI$} $name -> inst_name]} {
+            set inst [$block findInst $inst_name]
+            if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
+                continue
+            }
+        }
+        lappend untimed $name
+    }
+    if {[llength $untimed]} {
+        puts [join [lrange $untimed 0 19] \n]
+        error "[llength $untimed] endpoints are unconstrained"
+    }
+}
+
+proc check_supplies {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || $net eq "" || [$net getSigType] ne $type} {
+                incr open
+                if {$open <= 10} {
+                    puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    if {$open > 0} {
+        error "$open supply pins are not on a supply net"
+    }
+}
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    set macros [lsearch -all -inline -exact -not [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] isBlock] ? $inst : ""}
+    }] ""]
+    set faults {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        if {[$inst getOrient] ni $::macro_orients} {
+            lappend faults "$name has orientation [$inst getOrient]"
+        }
+    }
+    foreach first $macros {
+        foreach second $macros {
+            if {[$first getName] >= [$second getName]} {
+                continue
+            }
+            set a [$first getBBox]
+            set b [$second getBBox]
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+                [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+                lappend faults "[$first getName] overlaps [$second getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        puts [join $faults \n]
+        error "[llength $faults] macro placement faults"
+    }
+}
+
+proc save_stage {stage} {
+    write_db $::results/$stage.odb
+    write_def $::results/$stage.def
+}
+
+proc report_stage {stage} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+    set cell_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+        incr cells
+    }
+    set out [open $::results/$stage.rpt w]
+    puts $out "stage $stage"
+    puts $out "instances $cells"
+    puts $out [format "core_area_um2 %.1f" $core_area]
+    puts $out [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $core_area}]]
+    puts $out [format "setup_wns_ps %.1f" [worst_slack -max]]
+    puts $out [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+    close $out
+    puts [read [set in [open $::results/$stage.rpt]]][close $in]
+}

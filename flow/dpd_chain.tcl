@@ -1,0 +1,46 @@
+# floorplan
+set role partition
+set utilization 0.52
+set aspect [expr {126.0 / 136.0}]
+set placement_growth 1.06
+set core_margin 1.08
+set site asap7sc7p5t
+
+# five SRAMs stand upright along the south edge, opposite the pins. Those in
+# the west half are mirrored so that every pin edge faces the logic.
+set macro_row {
+    {fakeram_256x128 0 MY}
+    {fakeram_256x64 0 MY}
+    {fakeregfile_128x64 0 R0}
+    {fakeram_256x64 1 R0}
+    {fakeram_256x128 1 R0}
+}
+set macro_orients {R0 MY}
+set macro_halo 2.16
+set tap_distance 25
+
+# pins
+set pin_edge top
+set pin_layer M5
+set pin_groups {
+    {in_valid in_i[*] in_q[*]}
+    {fb_valid fb_i[*] fb_q[*]}
+    {tdd_tx_on clock_on beam_switch beam_dir[*] beam_busy}
+    {dpd_clk rst_n scan_en scan_in[*] scan_out[*]}
+    {reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}
+    {out_valid out_i[*] out_q[*]}
+}
+
+# power grid
+set supply_pins {VDD VSS}
+set grid_top_layer M6
+set strap_pitch 5.4
+
+# scan chains as clock and port index
+set scan_chains {{dpd_clk 0} {dpd_clk 1}}
+set async_inputs {}
+
+# placement
+set routing_layers M2-M6
+set place_density 0.62
+set setup_margin 0

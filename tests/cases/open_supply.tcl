@@ -1,0 +1,1 @@
+set supply_pins {VDD VSS_CORE}
