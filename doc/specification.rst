@@ -178,8 +178,8 @@ partition register stage below takes one cycle.
      - ``c + 9``
      - tap sum, round, saturate; output register
 
-Amplitude unit. ``p = I*I + Q*Q`` (31 bits unsigned), clamped to
-``2^30 - 1``. The bin is ``b = p[29:26]`` and the fraction ``f = p[25:18]``.
+Amplitude unit. ``p = I*I + Q*Q`` (32 bits unsigned, since
+``I = Q = -32768`` gives ``2^31``), clamped to ``2^30 - 1``. The bin is ``b = p[29:26]`` and the fraction ``f = p[25:18]``.
 In bin 15 the fraction is taken as 0, so entry 16 is never needed. Bins are
 uniform in ``p``.
 
@@ -247,17 +247,22 @@ History buffer. The 128x64 register file holds 256 samples, two a word (sample
 of that stage, or zero where it had no valid sample, at the write pointer
 ``wp``, which then advances. So ``D`` counts cycles, and gaps, the drain and
 the start of a slot give zero history samples and change no entry (review item
-R5). The buffer is read at ``wp - D - 5`` two cycles ahead of the feedback
-register, so that the history amplitude unit (the same two stages as R2 and
-R3) delivers ``x_h(n)``, ``b_h``, ``f_h`` in the same cycle as the feedback
-register. ``x_h(n - 1)`` and its bin and fraction are the same registers one
+R5). The buffer is read ahead of the feedback register, so that the history
+amplitude unit (the same two stages as R2 and R3) delivers ``x_h(n)``,
+``b_h``, ``f_h`` in the same cycle as the feedback register. The read address
+that gives this alignment is ``wp - D - 5`` when presented two cycles before
+F1 is loaded, or ``wp - D - 4`` one cycle earlier. ``x_h(n - 1)`` and its bin and fraction are the same registers one
 cycle later.
 
 Freshness. A history sample is taken as zero unless it was written after the
-last clear (review issue "Raising D between slots"). The counter ``age`` is 0
-in a clear cycle and otherwise counts clocked cycles up to 255. The read in
-cycle ``r`` returns a fresh sample exactly when ``age >= D + 5`` in cycle
-``r``. A clear is any cycle in which ``rst_q`` is 0, a write to ``DELAY`` is
+last clear (review issue "Raising D between slots"). The register ``age``
+becomes 0 at the end of each clear cycle and counts up by one, to at most
+255, at the end of every other clocked cycle. A read for the feedback at the
+pins in cycle ``t`` is judged with ``age`` of cycle ``t - 2``, and returns a
+fresh sample exactly when ``age >= D + 5`` then. At the pins this means that
+the input sample of cycle ``c`` is used exactly when ``c >= q - 1``, where
+``q`` is the last clear cycle up to ``t - 2``, so the buffer's contents before
+a clear, and the write pointer's value in reset, never matter. A clear is any cycle in which ``rst_q`` is 0, a write to ``DELAY`` is
 made, or ``busy`` is 1. The clear also empties the adaptation pipeline (every
 stage's valid bit is cleared at the end of a clear cycle).
 
@@ -321,7 +326,8 @@ Pipeline from the ``fb_*`` pins, feedback at the pins in cycle ``t``:
      - the apply unit's read register holds the new value
 
 An update enters F1 as valid when ``fb_valid`` was 1 at the pin, ``ADAPT_EN``
-is 1 and the cycle is not a clear. An update held in F6 is written at the end
+is 1 and the cycle is not a clear. ``MU`` is taken in the same cycle and
+travels with the update. An update held in F6 is written at the end
 of that cycle unless the cycle is a clear.
 
 The feedback latency, from the ``fb_*`` pins to the updated entry held in the
@@ -414,7 +420,8 @@ Two 256x64 single-port SRAMs hold 512 consecutive aligned pairs. A start
 command (``CAPTURE`` write with bit 0 set) made in cycle ``W`` sets
 ``capture_active``; pair ``i`` (0 to 511) is written in cycle ``W + 1 + i``
 from stage F1 of that cycle, that is the pair of the feedback at the pins in
-cycle ``W + i``. Pair ``i`` is at row ``i[7:0]`` of SRAM ``i[8]``, as
+cycle ``W + i``: ``y`` as it stood at the pins, also where ``fb_valid`` was 0,
+and ``x_h(n)`` after the freshness rule. Pair ``i`` is at row ``i[7:0]`` of SRAM ``i[8]``, as
 ``{4'b0, y.Q, y.I, x_h.Q, x_h.I}``. ``capture_active`` clears and ``done`` is
 set at the end of cycle ``W + 512``. A start while a capture is active is
 ignored. ``capture_active`` keeps the partition clock on, so a capture is never
