@@ -261,7 +261,7 @@ becomes 0 at the end of each clear cycle and counts up by one, to at most
 pins in cycle ``t`` is judged with ``age`` of cycle ``t - 2``, and returns a
 fresh sample exactly when ``age >= D + 5`` then. At the pins this means that
 the input sample of cycle ``c`` is used exactly when ``c >= q - 1``, where
-``q`` is the last clear cycle up to ``t - 2``, so the buffer's contents before
+``q`` is the last clear cycle before ``t - 2``, so the buffer's contents before
 a clear, and the write pointer's value in reset, never matter. A clear is any cycle in which ``rst_q`` is 0, a write to ``DELAY`` is
 made, or ``busy`` is 1. The clear also empties the adaptation pipeline (every
 stage's valid bit is cleared at the end of a clear cycle).
