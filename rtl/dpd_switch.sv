@@ -40,7 +40,6 @@ module dpd_switch
   logic                        restoring;
   logic                        loading_now;
   logic                        restore_read;
-  logic                        restore_data;
   logic                        restore_write;
   logic                        load_read;
   logic                        load_last;
@@ -52,6 +51,11 @@ module dpd_switch
   logic [3:0]                  current_weight;
   logic [3:0]                  new_weight;
   logic [3:0]                  weight;
+  logic                        odd_q;
+  logic [3:0]                  weight_q;
+  logic signed [5:0]           weight_signed;
+  logic signed [5:0]           weight_directed;
+  logic signed [5:0]           share_signed;
   logic [2:0]                  engine_word;
   logic                        engine_read;
   logic                        write_even;
@@ -91,7 +95,6 @@ module dpd_switch
   assign restoring = busy & !loading & loaded;
   assign loading_now = busy & (loading | !loaded);
   assign restore_read = restoring & (beat == 2'd0);
-  assign restore_data = restoring & (beat == 2'd1);
   assign restore_write = restoring & (beat == 2'd2);
   assign load_read = loading_now & !count[3];
   assign load_last = loading_now & (count == 4'd9);
@@ -188,9 +191,31 @@ module dpd_switch
   end
 
   // stage one, straight from the banks
-  assign word_a = set_a[0] ? read_odd[111:0] : read_even[111:0];
-  assign word_b = set_a[0] ? read_even[111:0] : read_odd[111:0];
-  assign stage_enable = restore_data | data_valid;
+  // The bank order and weight are registered with the read, so that only
+  // the arithmetic follows the memory access.
+  always_ff @(posedge clk) begin
+    odd_q <= set_a[0];
+    weight_q <= weight;
+    if (set_a[0]) begin
+      weight_directed <= -$signed({2'b00, weight});
+    end else begin
+      weight_directed <= $signed({2'b00, weight});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      stage_enable <= 1'b0;
+    end else begin
+      stage_enable <= engine_read;
+    end
+  end
+
+  assign weight_signed = $signed({2'b00, weight_q});
+  assign share_signed = $signed(6'd16 - {2'b00, weight_q});
+
+  assign word_a = odd_q ? read_odd[111:0] : read_even[111:0];
+  assign word_b = odd_q ? read_even[111:0] : read_odd[111:0];
 
   always_ff @(posedge clk) begin
     if (stage_enable) begin
@@ -199,41 +224,52 @@ module dpd_switch
     end
   end
 
+  // With t = ((B - A) * w) >>> 4, interp(A, B, w) is A + t and the
+  // correction c is (W - A) - t. Stage one resolves only t and W - A, and
+  // stage two forms each new entry as one sum, (16A + (16 - w)c) >>> 4 and
+  // (16B + wc) >>> 4, so that no carry chain waits on another. The bank
+  // difference is taken odd minus even and the weight carries the sign,
+  // which keeps the bank select off the path from the memory.
   for (genvar n = 0; n < 2 * ENTRIES; n++) begin : g_lane
     logic signed [13:0] a;
-    logic signed [13:0] b;
+    logic signed [13:0] odd;
+    logic signed [13:0] even;
     logic signed [13:0] w;
     logic signed [14:0] difference;
-    logic signed [19:0] step;
-    logic signed [14:0] interp;
-    logic signed [14:0] correction;
-    logic signed [13:0] interp_q;
-    logic signed [14:0] correction_q;
-    logic signed [19:0] share_a;
-    logic signed [19:0] share_b;
+    logic signed [19:0] product;
+    logic signed [14:0] offset;
+    logic signed [14:0] error;
+    logic signed [14:0] offset_q;
+    logic signed [14:0] error_q;
+    logic signed [13:0] a_q;
+    logic signed [13:0] b_q;
+    logic signed [17:0] sum_a;
+    logic signed [17:0] sum_b;
 
     assign a = word_a[14*n +: 14];
-    assign b = word_b[14*n +: 14];
+    assign odd = read_odd[14*n +: 14];
+    assign even = read_even[14*n +: 14];
     assign w = working[14*n +: 14];
-    assign difference = 15'(b) - 15'(a);
-    assign step = difference * $signed({1'b0, weight});
-    assign interp = 15'(a) + 15'(step >>> 4);
-    assign correction = 15'(w) - interp;
+    assign difference = 15'(odd) - 15'(even);
+    assign product = difference * weight_directed;
+    assign offset = 15'(product >>> 4);
+    assign error = 15'(w) - 15'(a);
 
     always_ff @(posedge clk) begin
       if (stage_enable) begin
-        interp_q <= interp[13:0];
-        correction_q <= correction;
+        offset_q <= offset;
+        error_q <= error;
       end
     end
 
-    // stage two, write-back shares
-    assign share_a = correction_q * $signed({1'b0, 5'd16 - {1'b0, current_weight}});
-    assign share_b = correction_q * $signed({2'b0, current_weight});
-    assign new_a[14*n +: 14] = word_a_q[14*n +: 14] + 14'(share_a >>> 4);
-    assign new_b[14*n +: 14] = word_b_q[14*n +: 14] + 14'(share_b >>> 4);
-
-    assign interp_word[14*n +: 14] = interp_q;
+    // stage two, interpolated entry and write-back
+    assign a_q = word_a_q[14*n +: 14];
+    assign b_q = word_b_q[14*n +: 14];
+    assign interp_word[14*n +: 14] = a_q + offset_q[13:0];
+    assign sum_a = 18'(a_q) * 18'sd16 + error_q * share_signed - offset_q * share_signed;
+    assign sum_b = 18'(b_q) * 18'sd16 + error_q * weight_signed - offset_q * weight_signed;
+    assign new_a[14*n +: 14] = 14'(sum_a >>> 4);
+    assign new_b[14*n +: 14] = 14'(sum_b >>> 4);
   end
 
   for (genvar k = 0; k < NUM_TAPS; k++) begin : g_load
