@@ -174,6 +174,7 @@ module dpd_chain
     .switch_q        (switch_q),
     .beam_dir_q      (beam_dir_q),
     .busy            (busy),
+    .beam_busy       (beam_busy),
     .loaded          (loaded),
     .direction       (direction),
     .switch_bin      (switch_bin),
@@ -190,8 +191,6 @@ module dpd_chain
     .host_write_data (set_write_data),
     .host_read_data  (set_read_data)
   );
-
-  assign beam_busy = busy;
 
   // capture
   dpd_capture u_capture (

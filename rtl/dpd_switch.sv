@@ -7,6 +7,7 @@ module dpd_switch
   input  logic                                 switch_q,
   input  logic [DIRECTION_WIDTH-1:0]           beam_dir_q,
   output logic                                 busy,
+  output logic                                 beam_busy,
   output logic                                 loaded,
   output logic [DIRECTION_WIDTH-1:0]           direction,
 
@@ -127,6 +128,15 @@ module dpd_switch
       if (load_last) begin
         busy <= 1'b0;
       end
+    end
+  end
+
+  // copy of busy for the port alone, kept off the heavy fan-out of busy
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      beam_busy <= 1'b0;
+    end else begin
+      beam_busy <= (busy | start) & !load_last;
     end
   end
 
