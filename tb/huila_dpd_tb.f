@@ -1,0 +1,31 @@
+tb/models/ICGx1_ASAP7_75t_R.sv
+macros/fakeram_256x128.sv
+macros/fakeram_256x64.sv
+macros/fakeregfile_128x64.sv
+rtl/dpd_pkg.sv
+rtl/dpd_sync.sv
+rtl/dpd_clock_gate.sv
+rtl/dpd_sram_256x128.sv
+rtl/dpd_sram_256x64.sv
+rtl/dpd_regfile_128x64.sv
+rtl/dpd_amplitude.sv
+rtl/dpd_table.sv
+rtl/dpd_apply.sv
+rtl/dpd_adapt.sv
+rtl/dpd_clock_enable.sv
+rtl/dpd_regs.sv
+rtl/dpd_switch.sv
+rtl/dpd_capture.sv
+rtl/dpd_chain.sv
+rtl/top_reset.sv
+rtl/top_ahb.sv
+rtl/top_bridge.sv
+rtl/top_registers.sv
+rtl/top_beam.sv
+rtl/top_router_stream.sv
+rtl/top_router.sv
+rtl/top_spine.sv
+rtl/huila_dpd.sv
+model/dpd_model_pkg.sv
+model/huila_model_pkg.sv
+tb/huila_dpd_tb.sv
