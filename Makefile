@@ -123,12 +123,16 @@ $(BLOCK_LEF) $(BLOCK_LIB) &: $(BUILD)/dpd_chain/abstract.sum
 abstract-dpd_chain: $(BLOCK_LIB) $(BLOCK_LEF)
 
 # equivalence of the placed partition with the RTL
-$(BUILD)/dpd_chain/equivalence/pass: $(BUILD)/dpd_chain/detail_place.odb tools/equivalence.sh $(RTL_dpd_chain)
-	$(EQUIVALENCE) dpd_chain $(BUILD)/dpd_chain "$(RTL_dpd_chain)" "$(LIBS_dpd_chain)" $(THREADS)
-	touch $@
+$(BUILD)/dpd_chain/equivalence.sum: $(BUILD)/dpd_chain/detail_place.odb $(RTL_dpd_chain) $(LIBS_dpd_chain) tools/equivalence.sh FORCE
+	$(call stamp,equivalence $(THREADS))
+
+$(BUILD)/dpd_chain/equivalence.pass: $(BUILD)/dpd_chain/equivalence.sum
+	@echo "dpd_chain: equivalence"
+	@$(EQUIVALENCE) dpd_chain $(BUILD)/dpd_chain "$(RTL_dpd_chain)" "$(LIBS_dpd_chain)" $(THREADS)
+	@touch $@
 
 .PHONY: equivalence-dpd_chain
-equivalence-dpd_chain: $(BUILD)/dpd_chain/equivalence/pass
+equivalence-dpd_chain: $(BUILD)/dpd_chain/equivalence.pass
 
 # sign-off's early run on the placed layout
 .PHONY: $(foreach level,$(LEVELS),early-$(level))
@@ -138,7 +142,7 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/detail_place.odb
 # floorplan and scan targets on the placed layout
 .PHONY: $(foreach level,$(LEVELS),floorplan-check-$(level)) floorplan-check-fails
 $(foreach level,$(LEVELS),floorplan-check-$(level)): floorplan-check-%: $(BUILD)/%/detail_place.odb
-	LEVEL=$* DEF=$(BUILD)/$*/detail_place.def LEFS="$(LEFS_$*)" $(OPENROAD) -exit -no_init checks/floorplan_check.tcl
+	@LEVEL=$* DEF=$(BUILD)/$*/detail_place.def LEFS="$(LEFS_$*)" $(OPENROAD) -exit -no_init checks/floorplan_check.tcl
 
 # the check must reject a placed partition with a turned macro and a broken chain
 floorplan-check-fails: $(BUILD)/dpd_chain/detail_place.odb

@@ -260,7 +260,7 @@ check scan_chains {
         }
         if {!$ended} {
             lappend faults "chain $index does not reach $out_port"
-        } elseif {[string match *stage_first* [$last getName]]} {
+        } elseif {[string match $sync_first_stage [$last getName]]} {
             lappend faults "chain $index ends on synchronizer stage [$last getName]"
         }
         puts "chain $index: $length flops"
@@ -281,6 +281,23 @@ check scan_chains {
     }
     if {$plain} {
         lappend faults "$plain flops without scan"
+    }
+    if {$level eq "huila_dpd"} {
+        set chains [sorted_macros $block_cell]
+        for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+            set inst [lindex $chains $chain]
+            foreach bit {0 1} {
+                set port [expr {2 * $chain + $bit}]
+                set pin [$inst findITerm "scan_in\[$bit\]"]
+                if {$pin ni [loads_through_buffers [[$block findBTerm "scan_in\[$port\]"] getNet]]} {
+                    lappend faults "scan_in\[$port\] does not reach [$inst getName]"
+                }
+                set out [$block findBTerm "scan_out\[$port\]"]
+                if {$out ni [loads_through_buffers [[$inst findITerm "scan_out\[$bit\]"] getNet]]} {
+                    lappend faults "[$inst getName] does not reach scan_out\[$port\]"
+                }
+            }
+        }
     }
     verdict scan_chains [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : "[llength $scan_chains] chains, [dict size $stitched] flops"}]
 }

@@ -51,13 +51,15 @@ budget_in $bus 1100 {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] 
 budget_out $bus 1100 {hreadyout hresp hrdata[*]}
 
 # scan, the last chain on hclk
+# scan paths cross a partition at the far end of the spine, so the pins keep a fifth of the period.
+set scan_share 0.2
 set scan_inputs scan_en
 set scan_outputs {}
 for {set chain 0} {$chain < 17} {incr chain} {
     lappend scan_inputs "scan_in\[$chain\]"
     lappend scan_outputs "scan_out\[$chain\]"
 }
-budget_in $sample [expr {0.5 * $dpd_period}] $scan_inputs
-budget_out $sample [expr {0.5 * $dpd_period}] $scan_outputs
-budget_in $bus [expr {0.5 * $bus_period}] {scan_in[17]}
-budget_out $bus [expr {0.5 * $bus_period}] {scan_out[17]}
+budget_in $sample [expr {$scan_share * $dpd_period}] $scan_inputs
+budget_out $sample [expr {$scan_share * $dpd_period}] $scan_outputs
+budget_in $bus [expr {$scan_share * $bus_period}] {scan_in[17]}
+budget_out $bus [expr {$scan_share * $bus_period}] {scan_out[17]}

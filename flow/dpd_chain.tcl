@@ -39,6 +39,7 @@ set strap_pitch 5.4
 # scan chains as clock and port index
 set scan_chains {{dpd_clk 0} {dpd_clk 1}}
 set async_inputs {}
+set sync_first_stage *stage_first*
 
 # placement
 set routing_layers M2-M6

@@ -31,6 +31,7 @@ set mesh_pitch 40.0
 # scan chains as clock and port index
 set scan_chains {{dpd_clk 16} {hclk 17}}
 set async_inputs {dpd_rst_n hresetn}
+set sync_first_stage *stage_first*
 
 # placement
 set routing_layers M2-M7

@@ -64,6 +64,9 @@ foreach inst [$block getInsts] {
 
 # a first synchronizer stage samples another clock or an asynchronous pin.
 proc first_stage {inst clock} {
+    if {[string match $::sync_first_stage [$inst getName]]} {
+        return 1
+    }
     set driver [driver_of [[$inst findITerm D] getNet]]
     if {$driver eq ""} {
         return 0

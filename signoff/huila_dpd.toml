@@ -6,6 +6,21 @@ synth = "build/huila_dpd/synth.v"
 def = "build/huila_dpd/final.def"
 gds = "build/huila_dpd/final.gds"
 
+[[timing.port]]
+name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot", "hwdata", "hready", "hreadyout", "hresp", "hrdata"]
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 3]
+output_pct = [0, 3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/huila_dpd.func.sdc"]
