@@ -66,8 +66,8 @@ module huila_dpd (
   logic [31:0]  local_rdata;
 
   logic [7:0]   fb_route;
-  logic [383:0] fir_coef;
-  logic [191:0] fb_gain;
+  logic [95:0]  stream_coef;
+  logic [47:0]  stream_gain;
   logic [7:0]   feed_valid;
   logic [111:0] feed_i;
   logic [111:0] feed_q;
@@ -152,17 +152,17 @@ module huila_dpd (
 
   // top registers
   top_registers u_registers (
-    .dpd_clk   (dpd_clk),
-    .rst_n     (port_rst_n),
-    .write     (local_write),
-    .offset    (reg_addr),
-    .wdata     (reg_wdata),
-    .rdata     (local_rdata),
-    .clock_on  (clock_on),
-    .beam_busy (beam_busy),
-    .fb_route  (fb_route),
-    .fir_coef  (fir_coef),
-    .fb_gain   (fb_gain)
+    .dpd_clk     (dpd_clk),
+    .rst_n       (port_rst_n),
+    .write       (local_write),
+    .offset      (reg_addr),
+    .wdata       (reg_wdata),
+    .rdata       (local_rdata),
+    .clock_on    (clock_on),
+    .beam_busy   (beam_busy),
+    .fb_route    (fb_route),
+    .stream_coef (stream_coef),
+    .stream_gain (stream_gain)
   );
 
   // beam sequencer
@@ -180,17 +180,17 @@ module huila_dpd (
 
   // feedback router
   top_router u_router (
-    .dpd_clk    (dpd_clk),
-    .rst_n      (port_rst_n),
-    .fb_valid   (fb_valid),
-    .fb_i       (fb_i),
-    .fb_q       (fb_q),
-    .fb_route   (fb_route),
-    .fir_coef   (fir_coef),
-    .fb_gain    (fb_gain),
-    .feed_valid (feed_valid),
-    .feed_i     (feed_i),
-    .feed_q     (feed_q)
+    .dpd_clk     (dpd_clk),
+    .rst_n       (port_rst_n),
+    .fb_valid    (fb_valid),
+    .fb_i        (fb_i),
+    .fb_q        (fb_q),
+    .fb_route    (fb_route),
+    .stream_coef (stream_coef),
+    .stream_gain (stream_gain),
+    .feed_valid  (feed_valid),
+    .feed_i      (feed_i),
+    .feed_q      (feed_q)
   );
 
   // spine registers of each chain

@@ -5,8 +5,8 @@ module top_router (
   input  logic [27:0]  fb_i,
   input  logic [27:0]  fb_q,
   input  logic [7:0]   fb_route,
-  input  logic [383:0] fir_coef,
-  input  logic [191:0] fb_gain,
+  input  logic [95:0]  stream_coef,
+  input  logic [47:0]  stream_gain,
   output logic [7:0]   feed_valid,
   output logic [111:0] feed_i,
   output logic [111:0] feed_q
@@ -30,8 +30,8 @@ module top_router (
     .fb_valid  (fb_valid[0]),
     .fb_i      (fb_i[13:0]),
     .fb_q      (fb_q[13:0]),
-    .coef      (fir_coef[48 * route_chain[0] +: 48]),
-    .gain      (fb_gain[24 * route_chain[0] +: 24]),
+    .coef      (stream_coef[47:0]),
+    .gain      (stream_gain[23:0]),
     .out_valid (stream_valid[0]),
     .out_i     (stream_i[0]),
     .out_q     (stream_q[0])
@@ -43,8 +43,8 @@ module top_router (
     .fb_valid  (fb_valid[1]),
     .fb_i      (fb_i[27:14]),
     .fb_q      (fb_q[27:14]),
-    .coef      (fir_coef[48 * route_chain[1] +: 48]),
-    .gain      (fb_gain[24 * route_chain[1] +: 24]),
+    .coef      (stream_coef[95:48]),
+    .gain      (stream_gain[47:24]),
     .out_valid (stream_valid[1]),
     .out_i     (stream_i[1]),
     .out_q     (stream_q[1])

@@ -19,18 +19,19 @@ module top_router_stream (
   logic signed [13:0] history_i [3];
   logic signed [13:0] history_q [3];
   logic signed [11:0] coefficient [4];
-  logic signed [25:0] product_i [4];
-  logic signed [25:0] product_q [4];
+  logic signed [18:0] fir_high_i [4];
+  logic signed [18:0] fir_high_q [4];
+  logic signed [19:0] fir_low_i [4];
+  logic signed [19:0] fir_low_q [4];
   logic signed [27:0] sum_i;
   logic signed [27:0] sum_q;
   logic signed [13:0] filtered_i;
   logic signed [13:0] filtered_q;
   logic signed [11:0] gain_i;
   logic signed [11:0] gain_q;
-  logic signed [25:0] gain_ii;
-  logic signed [25:0] gain_qq;
-  logic signed [25:0] gain_iq;
-  logic signed [25:0] gain_qi;
+  logic signed [18:0] gain_high [4];
+  logic signed [19:0] gain_low [4];
+  logic signed [26:0] gain_product [4];
   logic signed [26:0] rotated_i;
   logic signed [26:0] rotated_q;
   logic [3:0]         valid;
@@ -81,37 +82,54 @@ module top_router_stream (
     assign coefficient[t] = coef[12 * t +: 12];
   end
 
-  // fir products
+  // FIR products, each split at sample bit 7 so that a half multiply fits the
+  // stage and the sum stage adds the halves back
   always_ff @(posedge dpd_clk) begin
     for (int t = 0; t < 4; t++) begin
-      product_i[t] <= coefficient[t] * tap_i[t];
-      product_q[t] <= coefficient[t] * tap_q[t];
+      fir_high_i[t] <= coefficient[t] * signed'(tap_i[t][13:7]);
+      fir_high_q[t] <= coefficient[t] * signed'(tap_q[t][13:7]);
+      fir_low_i[t] <= coefficient[t] * signed'({1'b0, tap_i[t][6:0]});
+      fir_low_q[t] <= coefficient[t] * signed'({1'b0, tap_q[t][6:0]});
     end
   end
 
   // fir sum, round, saturate
-  assign sum_i = 28'(product_i[0]) + 28'(product_i[1]) + 28'(product_i[2]) + 28'(product_i[3]) + 28'sd512;
-  assign sum_q = 28'(product_q[0]) + 28'(product_q[1]) + 28'(product_q[2]) + 28'(product_q[3]) + 28'sd512;
+  always_comb begin
+    sum_i = 28'sd512;
+    sum_q = 28'sd512;
+    for (int t = 0; t < 4; t++) begin
+      sum_i = sum_i + (28'(fir_high_i[t]) <<< 7) + 28'(fir_low_i[t]);
+      sum_q = sum_q + (28'(fir_high_q[t]) <<< 7) + 28'(fir_low_q[t]);
+    end
+  end
 
   always_ff @(posedge dpd_clk) begin
     filtered_i <= saturate(sum_i >>> 10);
     filtered_q <= saturate(sum_q >>> 10);
   end
 
-  // complex gain products
+  // complex gain products, split alike: ii, qq, iq, qi
   assign gain_i = gain[11:0];
   assign gain_q = gain[23:12];
 
   always_ff @(posedge dpd_clk) begin
-    gain_ii <= filtered_i * gain_i;
-    gain_qq <= filtered_q * gain_q;
-    gain_iq <= filtered_i * gain_q;
-    gain_qi <= filtered_q * gain_i;
+    gain_high[0] <= gain_i * signed'(filtered_i[13:7]);
+    gain_high[1] <= gain_q * signed'(filtered_q[13:7]);
+    gain_high[2] <= gain_q * signed'(filtered_i[13:7]);
+    gain_high[3] <= gain_i * signed'(filtered_q[13:7]);
+    gain_low[0] <= gain_i * signed'({1'b0, filtered_i[6:0]});
+    gain_low[1] <= gain_q * signed'({1'b0, filtered_q[6:0]});
+    gain_low[2] <= gain_q * signed'({1'b0, filtered_i[6:0]});
+    gain_low[3] <= gain_i * signed'({1'b0, filtered_q[6:0]});
   end
 
   // complex gain sum, round, saturate
-  assign rotated_i = gain_ii - gain_qq + 27'sd512;
-  assign rotated_q = gain_iq + gain_qi + 27'sd512;
+  for (genvar p = 0; p < 4; p++) begin : gen_gain_product
+    assign gain_product[p] = (27'(gain_high[p]) <<< 7) + 27'(gain_low[p]);
+  end
+
+  assign rotated_i = gain_product[0] - gain_product[1] + 27'sd512;
+  assign rotated_q = gain_product[2] + gain_product[3] + 27'sd512;
 
   always_ff @(posedge dpd_clk) begin
     out_i <= saturate(28'(rotated_i >>> 10));
