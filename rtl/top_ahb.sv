@@ -59,8 +59,8 @@ module top_ahb (
   assign refuse = hsize != 3'b010 || haddr[1:0] != 2'b00 || haddr[17:14] > 4'd8 || !ready;
   assign answer = ack_sync != ack_seen;
 
-  // The reset leaves its synchronizer two edges after the pin, and a master
-  // may start in the first cycle after the pin. A transfer taken then is
+  // the reset leaves its synchronizer two edges after the pin, and a master
+  // may start in the first cycle after the pin. a transfer taken then is
   // answered with ERROR instead of being dropped with a zero-wait OKAY.
   always_ff @(posedge hclk) begin
     if (!hclk_rst_n) begin
@@ -130,8 +130,8 @@ module top_ahb (
     end
   end
 
-  // Toggle, last-seen acknowledge and ready are cleared while either domain is
-  // in reset. Ready returns only once reset-done is back and the synchronized
+  // toggle, last-seen acknowledge and ready are cleared while either domain is
+  // in reset. ready returns only once reset-done is back and the synchronized
   // acknowledge reads 0, so no stale toggle is taken for an answer.
   assign clear = !hclk_rst_n || !dpd_rst_hclk_n;
 

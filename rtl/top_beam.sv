@@ -21,7 +21,7 @@ module top_beam (
   logic [79:0] issue_dir;
   logic [7:0]  raise;
 
-  // Buffer at the west pins. Its head moves to the pending slot in every cycle,
+  // buffer at the west pins. its head moves to the pending slot in every cycle,
   // so it never holds a second entry. beam_ready is a copy of the port reset
   // register, and the reset alone keeps out a transfer offered before it is 1.
   always_ff @(posedge dpd_clk) begin

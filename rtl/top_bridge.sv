@@ -42,7 +42,7 @@ module top_bridge (
     .q   (req_sync)
   );
 
-  // An hclk reset is latched until the access in flight has ended at the
+  // an hclk reset is latched until the access in flight has ended at the
   // partition and the synchronized request toggle reads 0, because the hclk
   // half may release long before a slow set-store access completes.
   always_ff @(posedge dpd_clk) begin

@@ -63,9 +63,9 @@ module top_registers (
     end
   end
 
-  // The coefficients and gain of each stream's chain are selected from the
+  // the coefficients and gain of each stream's chain are selected from the
   // next values, so that the registers equal the selection from the current
-  // ones. This keeps the chain select out of the router's multipliers.
+  // ones. this keeps the chain select out of the router's multipliers.
   assign chain_next[0] = route_next[2:0];
   assign chain_next[1] = route_next[6:4];
 

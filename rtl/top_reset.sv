@@ -47,7 +47,7 @@ module top_reset (
 
   assign chain_rst_n = pipeline[2];
 
-  // The port logic and beam_ready take the last stage once more, so that they
+  // the port logic and beam_ready take the last stage once more, so that they
   // leave reset on the same edge as the partitions' own pin register of rst_n.
   always_ff @(posedge dpd_clk) begin
     port_rst_n <= pipeline[2];

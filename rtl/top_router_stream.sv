@@ -82,7 +82,7 @@ module top_router_stream (
     assign coefficient[t] = coef[12 * t +: 12];
   end
 
-  // FIR products, each split at sample bit 7 so that a half multiply fits the
+  // fir products, each split at sample bit 7 so that a half multiply fits the
   // stage and the sum stage adds the halves back
   always_ff @(posedge dpd_clk) begin
     for (int t = 0; t < 4; t++) begin
