@@ -542,17 +542,25 @@ enabled stream feeds gets ``fb_valid`` = 0 and zero data. From the top
 FIR products, FIR sum, gain products, gain sum, spine register.
 
 Beam sequencer. Transfers (chain, direction) are accepted at the west pins in a
-cycle where ``beam_valid`` and ``beam_ready`` are 1, into a two-entry buffer.
-In every cycle the head entry moves into its chain's pending slot, replacing
-any pending direction of that chain, so the buffer never blocks and
+cycle where ``beam_valid`` and ``beam_ready`` are 1, into a register beside
+the pins. In the next cycle the transfer moves into its chain's pending slot,
+replacing any pending direction of that chain, so the buffer never blocks and
 ``beam_ready`` (a register, 0 in reset) is 1 after reset (review issue "A beam
-transfer accepted before a strobe can miss that strobe"). ``beam_strobe`` is
-registered and delayed by 2 cycles, so that every transfer accepted in the
-cycle of the strobe or earlier is pending when the strobe acts: at the delayed
-strobe each chain's pending direction moves to its issue slot (replacing one
-not yet issued). An issued direction drives ``beam_dir`` and raises
-``beam_switch`` to the chain when its ``beam_busy`` is 0; ``beam_switch`` is
-held until ``beam_busy`` is seen at 1 (review item R2). Strobes must be at
+transfer accepted before a strobe can miss that strobe"). The plan's
+two-entry buffer therefore needs only one entry, since a second could never
+fill. ``beam_strobe`` passes two registers, so that every transfer accepted in
+the cycle of the strobe or earlier is pending when the strobe acts: with the
+strobe at the pins in cycle ``t``, each chain's pending direction moves to its
+issue slot at the end of ``t + 2`` (replacing one not yet issued), and a
+transfer accepted in ``t + 1`` or later waits for the next strobe. An issued direction drives ``beam_dir`` and raises
+``beam_switch`` to the chain at the end of a cycle in which the issue slot is
+valid and the chain's ``beam_busy`` and ``beam_switch`` are 0, so it is 1 at the
+partition from ``t + 4``. It falls at the end of the first cycle in which
+``beam_busy`` is 1 (review item R2). A clocked, idle chain then starts its
+switch with ``S = t + 6``.
+
+TDD. Each ``tdd_tx_on`` bit passes one ungated register at the south edge on
+its way to the chain. Strobes must be at
 least 64 cycles apart (the guard window).
 
 Floorplan and clocking
