@@ -157,8 +157,10 @@ OKAY with ``hrdata`` for a read. IDLE and BUSY transfers get a zero-wait OKAY.
 
 An ERROR (two cycles, the first with ``hreadyout`` 0) is answered for an access
 with ``hsize`` other than word, with ``haddr[1:0]`` not 0, to window 9 to 15,
-or made while the bridge is not ready after a reset of either domain.
-``haddr[31:18]`` is not decoded.
+or made while the bridge is not ready after a reset of either domain. The
+slave leaves reset two ``hclk`` edges after ``hresetn`` rises, and a transfer
+started before then is also answered with ERROR. ``haddr[31:18]`` is not
+decoded.
 
 .. list-table::
    :header-rows: 1
