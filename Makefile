@@ -52,9 +52,13 @@ define stamp
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE all flow
+.PHONY: FORCE all flow check-flow
 all: flow
 flow: $(foreach level,$(LEVELS),detail_place-$(level))
+
+# what each landing runs on the flow
+check-flow: place-dpd_chain flow-stops equivalence-dpd_chain early-dpd_chain early-huila_dpd \
+	floorplan-check-dpd_chain floorplan-check-huila_dpd floorplan-check-fails
 
 # synthesis
 define synth_rules

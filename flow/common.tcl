@@ -49,10 +49,10 @@ proc read_constraints {} {
         rename ::$query {}
         rename ::strict_$query ::$query
     }
+    check_endpoints
     if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks]} {
         error "constraints leave ports or clocks untimed"
     }
-    check_endpoints
 }
 
 # scan inputs that are not stitched yet are the only endpoints allowed to stay untimed.
@@ -74,7 +74,7 @@ proc check_endpoints {} {
     }
     if {[llength $untimed]} {
         puts [join [lrange $untimed 0 19] \n]
-        error "[llength $untimed] endpoints are unconstrained"
+        error "unconstrained endpoints: [llength $untimed]"
     }
 }
 
