@@ -170,3 +170,31 @@ proc report_stage {stage} {
     close $out
     puts [read [set in [open $::results/$stage.rpt]]][close $in]
 }
+
+# flip-flops that a port drives or that drive a port, through one buffer or inverter at most
+proc port_registers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set nets [list $net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm [expr {[$iterm isOutputSignal] ? "A" : "Y"}]] getNet]
+            }
+        }
+        foreach other $nets {
+            foreach iterm [$other getITerms] {
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {[string match SDFH* [[$inst getMaster] getName]] && $pin in {D QN}} {
+                    dict set found [$inst getName] $inst
+                }
+            }
+        }
+    }
+    dict values $found
+}

@@ -42,6 +42,7 @@ set async_inputs {}
 set sync_first_stage *stage_first*
 
 # placement
+set port_band 3.24
 set routing_layers M2-M6
 set place_density 0.62
 set setup_margin 0

@@ -4,6 +4,22 @@ load_design scan_swap
 set_routing_layers -signal $routing_layers -clock $routing_layers
 set_dont_use $::env(DONT_USE)
 
+# port registers in a band along the pin edge
+if {$role eq "partition"} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set depth [expr {round($port_band * [$block getDbUnitsPerMicron])}]
+    set region [odb::dbRegion_create $block port_band]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$core xMin] [expr {[$core yMax] - $depth}] [$core xMax] [$core yMax]
+    set count 0
+    foreach inst [port_registers] {
+        $region addInst $inst
+        incr count
+    }
+    puts "port registers $count"
+}
+
 global_placement -timing_driven -density $place_density
 
 report_stage global_place
