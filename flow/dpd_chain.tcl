@@ -18,6 +18,7 @@ set macro_row {
 set macro_orients {R0 MY}
 set macro_halo 2.16
 set tap_distance 25
+set row_min_width 5.0
 
 # pins
 set pin_edge top

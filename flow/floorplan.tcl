@@ -139,7 +139,8 @@ tapcell -distance $tap_distance \
     -tapcell_master TAPCELL_ASAP7_75t_R \
     -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo \
-    -halo_width_y $macro_halo
+    -halo_width_y $macro_halo \
+    -row_min_width $row_min_width
 
 # pins
 if {$role eq "partition"} {

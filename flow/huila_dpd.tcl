@@ -10,6 +10,7 @@ set site asap7sc7p5t
 set macro_orients {R0 MX}
 set macro_halo 1.08
 set tap_distance 25
+set row_min_width 5.0
 
 # pins
 set pin_places {
