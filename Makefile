@@ -193,3 +193,26 @@ tap-counts:
 .PHONY: clean
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/cases $(BUILD)/taps1 $(BUILD)/taps2
+
+# sign-off's function checks at each level
+BENCH_CHECKS ?= lock,design,bench
+.PHONY: $(foreach level,$(LEVELS),bench-$(level))
+$(foreach level,$(LEVELS),bench-$(level)): bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-bench/$*
+
+# what CI runs on every landing: each step in turn, then a count
+CI_STEPS := tools-check bench-dpd_chain bench-huila_dpd check-flow
+.PHONY: ci
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+			passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; tail -40 $(BUILD)/ci/$$step.log; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -40,7 +40,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=tdd",
+      "+test=switch",
+      "+test=registers",
+      "+test=converge",
+      "+test=extremes",
+      "+test=reset",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

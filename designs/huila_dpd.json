@@ -55,7 +55,14 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=beam",
+      "+test=ahb",
+      "+test=reset",
+      "+test=reset_bus",
+      "+test=loop",
+      "+test=tdd"
     ]
   },
   "spec": "doc/specification.rst",
@@ -63,7 +70,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "dpd_chain"
   ],
   "platform": "asap7",
   "flow": {
