@@ -1092,6 +1092,15 @@ module huila_dpd_tb;
     wait_switches();
     check_status(0);
     check_status(1);
+
+    // TOP_STATUS in the middle of a switch with write-back, chain 1 clocked and idle
+    tdd[1] = 1;
+    beam(0, 6, 1);
+    wait_beam_plan();
+    wait_cycles(8);
+    bus_check(top_address(TOP_STATUS));
+    wait_switches();
+    tdd[1] = 0;
     check_wtable(0);
     check_set(0, 0, 1);
     check_set(0, 1, 1);
@@ -1474,6 +1483,16 @@ module huila_dpd_tb;
     wait_clocks_off(8'h48);
     check_wtable(3);
     check_wtable(6);
+
+    // both streams on chain 3: stream 0 feeds it, stream 1 is dropped and chain 6 gets nothing
+    route(1, 3, 1.0, 120.0);
+    observer(1, 1, 6, 53, 1.3, 0.0, 0.0);
+    slot_start(8'h48, 16, 2, 100, 9000, 20000);
+    wait_cycles(400);
+    slot_end(8'h48, 16);
+    wait_clocks_off(8'h48);
+    check_wtable(3);
+    check_wtable(6);
   endtask
 
   // loop error at the chain: input sample against the feedback with the path's phase taken out
@@ -1527,15 +1546,11 @@ module huila_dpd_tb;
         tdd[m + 4] = 1;
       end
       wait_cycles(leads[n]);
-      for (int m = n; m < n + 2; m++) begin
-        traffic(m, 1, 70, 0, 22000);
-        traffic(m + 4, 1, 70, 0, 22000);
-      end
+      traffic(n, 1, 70, 0, 22000);
+      traffic(n + 4, 1, 70, 0, 22000);
       wait_cycles(leads[n + 1] - leads[n]);
-      for (int m = n; m < n + 2; m++) begin
-        if (m == n + 1)
-          traffic(m, 1, 70, 0, 22000);
-      end
+      traffic(n + 1, 1, 70, 0, 22000);
+      traffic(n + 5, 1, 70, 0, 22000);
       wait_cycles(400);
       for (int m = n; m < n + 2; m++) begin
         tdd[m] = 0;
@@ -1555,11 +1570,21 @@ module huila_dpd_tb;
     for (int n = 0; n < 4; n++)
       check_wtable(n);
 
-    // samples offered while a chain is stopped are lost
+    // samples and feedback offered while a chain is stopped are lost until a beam
+    // switch opens its clock, and the samples then keep it running
+    load_sets(7, 0, 2);
+    configure_chain(7, 32'h41, 0);
+    route(0, 7, 1.0, 0.0);
+    observer(0, 2, 7, 4, 0.8, 30.0, 0.0);
     traffic(7, 1, 100, 0, 20000);
     wait_cycles(30);
+    beam(7, 9, 1);
+    wait_cycles(100);
     tx_mode[7] = 0;
-    wait_cycles(30);
+    wait_cycles(40);
+    fb_mode[0] = 0;
+    wait_clocks_off(8'hff);
+    check_wtable(7);
     check_top_status();
   endtask
 
