@@ -54,6 +54,7 @@ module dpd_switch
   logic [3:0]                  weight;
   logic                        odd_q;
   logic [3:0]                  weight_q;
+  logic [4:0]                  share_q;
   logic signed [5:0]           weight_signed;
   logic signed [5:0]           weight_directed;
   logic signed [5:0]           share_signed;
@@ -206,6 +207,7 @@ module dpd_switch
   always_ff @(posedge clk) begin
     odd_q <= set_a[0];
     weight_q <= weight;
+    share_q <= 5'd16 - {1'b0, weight};
     if (set_a[0]) begin
       weight_directed <= -$signed({2'b00, weight});
     end else begin
@@ -222,7 +224,7 @@ module dpd_switch
   end
 
   assign weight_signed = $signed({2'b00, weight_q});
-  assign share_signed = $signed(6'd16 - {2'b00, weight_q});
+  assign share_signed = $signed({1'b0, share_q});
 
   assign word_a = odd_q ? read_odd[111:0] : read_even[111:0];
   assign word_b = odd_q ? read_even[111:0] : read_odd[111:0];
