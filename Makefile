@@ -216,3 +216,31 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the project's own checks, beside sign-off
+include tools/checks.mk
+CHECKS_DIR ?= $(BUILD)/checks
+SRAM_MODELS := $(foreach m,$(SRAMS),macros/$(m).sv)
+CELL_MODEL_ICG := tb/models/ICGx1_ASAP7_75t_R.sv
+
+# no control output unknown after a minimum reset, from power-up in the receive slot
+.PHONY: check-reset_x $(foreach level,$(LEVELS),check-reset_x-$(level)) check-reset_x-fails
+check-reset_x: $(foreach level,$(LEVELS),check-reset_x-$(level))
+$(foreach level,$(LEVELS),check-reset_x-$(level)): check-reset_x-%:
+	@mkdir -p $(CHECKS_DIR)/reset
+	@status=0; $(call simulate,$*_reset_tb,$(CELL_MODEL_ICG) $(SRAM_MODELS) $(RTL_$*) tb/$*_reset_tb.sv,$(CHECKS_DIR)/reset/$*.log,300) || status=$$?; \
+	$(PYTHON) checks/verdict.py reset_x_$* $(CHECKS_DIR)/reset/$*.log $$status
+
+# a lost reset at each level must fail it
+RESET_CASES := switch_without_reset:rtl/dpd_switch.sv:dpd_chain ahb_ready_without_reset:rtl/top_ahb.sv:huila_dpd
+check-reset_x-fails:
+	@for entry in $(RESET_CASES); do \
+		IFS=: read -r case source level <<< "$$entry"; \
+		dir=$(CHECKS_DIR)/cases/$$case; mkdir -p $$dir; \
+		sed -f tests/cases/$$case.sed $$source > $$dir/$$(basename $$source); \
+		cmp -s $$source $$dir/$$(basename $$source) && { echo "FAIL reset_x-fails: $$case changed nothing"; exit 1; }; \
+		files="$(RTL_dpd_chain)"; [ $$level = huila_dpd ] && files="$(RTL_huila_dpd)"; \
+		if $(MAKE) --no-print-directory check-reset_x-$$level RTL_$$level="$${files/$$source/$$dir/$$(basename $$source)}" CHECKS_DIR=$$dir; then \
+			echo "FAIL reset_x-fails: $$case passed"; exit 1; fi; \
+		echo "PASS reset_x-fails: $$case rejected"; \
+	done

@@ -1,0 +1,4 @@
+/state <= IDLE;/{
+n
+/hreadyout <= 1'b1;/d
+}
