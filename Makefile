@@ -244,3 +244,40 @@ check-reset_x-fails:
 			echo "FAIL reset_x-fails: $$case passed"; exit 1; fi; \
 		echo "PASS reset_x-fails: $$case rejected"; \
 	done
+
+# scan shift through every chain of the stitched netlists, the routed one where it exists
+CELL_MODEL_LIBS := $(call cell_libs,TT)
+layout_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/detail_place.v)
+SCAN_NETLIST_dpd_chain ?= $(call layout_netlist,dpd_chain)
+SCAN_NETLIST_huila_dpd ?= $(call layout_netlist,huila_dpd)
+SCAN_CLOCKS_dpd_chain := dpd_clk
+SCAN_CLOCKS_huila_dpd := dpd_clk hclk
+SCAN_BLOCK_huila_dpd = --block-netlist $(CHECKS_DIR)/scan/huila_dpd/block.v --block-report $(CHECKS_DIR)/scan/huila_dpd/block.rpt --block-ports 16
+
+.PHONY: check-scan_shift $(foreach level,$(LEVELS),check-scan_shift-$(level)) check-scan_shift-fails
+check-scan_shift: $(foreach level,$(LEVELS),check-scan_shift-$(level))
+$(foreach level,$(LEVELS),check-scan_shift-$(level)): check-scan_shift-%:
+	@dir=$(CHECKS_DIR)/scan/$*; mkdir -p $$dir; \
+	cp $(SCAN_NETLIST_$*) $$dir/netlist.v && cp $(BUILD)/$*/scan_chains.rpt $$dir/chains.rpt \
+		|| { echo "FAIL scan_shift_$*: no stitched netlist or chain report"; exit 1; }; \
+	block=; \
+	if [ $* = huila_dpd ]; then \
+		cp $(SCAN_NETLIST_dpd_chain) $$dir/block.v && cp $(BUILD)/dpd_chain/scan_chains.rpt $$dir/block.rpt \
+			|| { echo "FAIL scan_shift_$*: no partition netlist or chain report"; exit 1; }; \
+		block=$$dir/block.v; \
+	fi; \
+	$(PYTHON) checks/cell_models.py $(foreach lib,$(CELL_MODEL_LIBS),--lib $(lib)) --netlist $$dir/netlist.v $${block:+--netlist $$block} \
+		--own ICGx1_ASAP7_75t_R --physical 'TAPCELL*' --physical 'FILLER*' --physical 'DECAP*' --output $$dir/cells.v; \
+	$(PYTHON) checks/scan_bench.py --name scan_shift_$* --label $(SCAN_NETLIST_$*) --netlist $$dir/netlist.v --report $$dir/chains.rpt \
+		$(SCAN_BLOCK_$*) $(foreach clock,$(SCAN_CLOCKS_$*),--clock $(clock)) --output $$dir/bench.sv; \
+	status=0; $(call simulate_netlist,scan_shift_tb,$$dir/cells.v $(CELL_MODEL_ICG) $(SRAM_MODELS) $$block $$dir/netlist.v $$dir/bench.sv,$$dir/sim.log,600) || status=$$?; \
+	$(PYTHON) checks/verdict.py scan_shift_$* $$dir/sim.log $$status
+
+# a partition whose root clock gate ignores scan_en must fail it
+check-scan_shift-fails:
+	@dir=$(CHECKS_DIR)/cases/gate_without_test_enable; mkdir -p $$dir; \
+	sed -f tests/cases/gate_without_test_enable.sed $(SCAN_NETLIST_dpd_chain) > $$dir/netlist.v; \
+	cmp -s $(SCAN_NETLIST_dpd_chain) $$dir/netlist.v && { echo "FAIL scan_shift-fails: the case changed nothing"; exit 1; }; \
+	if $(MAKE) --no-print-directory check-scan_shift-dpd_chain SCAN_NETLIST_dpd_chain=$$dir/netlist.v CHECKS_DIR=$$dir; then \
+		echo "FAIL scan_shift-fails: gate_without_test_enable passed"; exit 1; fi; \
+	echo "PASS scan_shift-fails: gate_without_test_enable rejected"
