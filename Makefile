@@ -281,3 +281,21 @@ check-scan_shift-fails:
 	if $(MAKE) --no-print-directory check-scan_shift-dpd_chain SCAN_NETLIST_dpd_chain=$$dir/netlist.v CHECKS_DIR=$$dir; then \
 		echo "FAIL scan_shift-fails: gate_without_test_enable passed"; exit 1; fi; \
 	echo "PASS scan_shift-fails: gate_without_test_enable rejected"
+
+# share of SLVT cells at each level and over the whole design
+SLVT_LIMIT_PCT := 35
+VT_NETLIST_dpd_chain ?= $(call layout_netlist,dpd_chain)
+VT_NETLIST_huila_dpd ?= $(call layout_netlist,huila_dpd)
+
+.PHONY: check-slvt_share check-slvt_share-fails
+check-slvt_share:
+	@$(PYTHON) checks/vt_share.py --netlist dpd_chain=$(VT_NETLIST_dpd_chain) --netlist huila_dpd=$(VT_NETLIST_huila_dpd) \
+		--copies dpd_chain=8 --limit $(SLVT_LIMIT_PCT)
+
+# a partition turned to SLVT throughout must fail it
+check-slvt_share-fails:
+	@dir=$(CHECKS_DIR)/cases/all_slvt; mkdir -p $$dir; \
+	sed -f tests/cases/all_slvt.sed $(VT_NETLIST_dpd_chain) > $$dir/netlist.v; \
+	if $(MAKE) --no-print-directory check-slvt_share VT_NETLIST_dpd_chain=$$dir/netlist.v; then \
+		echo "FAIL slvt_share-fails: all_slvt passed"; exit 1; fi; \
+	echo "PASS slvt_share-fails: all_slvt rejected"
