@@ -13,7 +13,8 @@ PYTHON ?= python3
 include tools/tools.mk
 
 LEVELS := dpd_chain huila_dpd
-STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
+STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route final
+TWO_CORNER_STAGES := cts global_route detail_route final
 
 # libraries
 LIB_DIR := $(PLATFORM)/lib/NLDM
@@ -25,8 +26,16 @@ cell_libs = $(foreach vt,LVT RVT SLVT,\
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SRAM_LIBS := $(foreach m,$(SRAMS),$(LIB_DIR)/$(m).lib)
-SRAM_LEFS := $(foreach m,$(SRAMS),$(PLATFORM)/lef/$(m).lef)
+SRAM_LEFS := $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram_256x64.lef $(BUILD)/lef/fakeregfile_128x64.lef
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+# the register file's M4 supply bars end 24 nm from the signal pins that share
+# their tracks, inside the end-of-line keep-out of M4, so no wire can reach those
+# pins cleanly. The copy starts and ends the bars where its M4 obstruction does.
+$(BUILD)/lef/fakeregfile_128x64.lef: $(PLATFORM)/lef/fakeregfile_128x64.lef
+	@mkdir -p $(@D)
+	awk '/^  PIN (VDD|VSS)$$/ {supply = 1} /^  END (VDD|VSS)$$/ {supply = 0} \
+		supply && $$1 == "RECT" {$$2 = "0.100"; $$4 = "8.260"; $$0 = "      " $$0} {print}' $< > $@
 
 # sources from the design description, SRAM models left to their Liberty views
 design_files = $(if $(wildcard designs/$(1).json),$(shell $(PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(f for f in d["files"] if not f.startswith("macros/")))' designs/$(1).json))
@@ -38,6 +47,8 @@ BLOCK_LIB := $(BUILD)/dpd_chain/abstract/dpd_chain.lib
 BLOCK_LEF := $(BUILD)/dpd_chain/abstract/dpd_chain.lef
 LIBS_dpd_chain := $(call cell_libs,SS) $(SRAM_LIBS)
 LIBS_huila_dpd := $(call cell_libs,SS) $(BLOCK_LIB)
+FAST_LIBS_dpd_chain := $(call cell_libs,FF) $(SRAM_LIBS)
+FAST_LIBS_huila_dpd := $(call cell_libs,FF) $(BUILD)/dpd_chain/abstract/dpd_chain_FF.lib
 LEFS_dpd_chain := $(SRAM_LEFS)
 LEFS_huila_dpd := $(BLOCK_LEF)
 BLACKBOX_huila_dpd := dpd_chain
@@ -83,29 +94,58 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # layout stages, each from the database of the one before
 PNR_ENV = LEVEL=$(1) TOP=$(1) RESULTS=$(BUILD)/$(1) THREADS=$(THREADS) \
 	NETLIST=$(BUILD)/$(1)/synth.v SDC=$(if $(SDC_$(1)),$(SDC_$(1)),constraints/$(1).func.sdc) \
-	SLOW_LIBS="$(LIBS_$(1))" MACRO_LEFS="$(LEFS_$(1))" DONT_USE="$(DONT_USE)" EXTRA_SETTINGS="$(EXTRA_SETTINGS)"
+	SLOW_LIBS="$(LIBS_$(1))" MACRO_LEFS="$(LEFS_$(1))" DONT_USE="$(DONT_USE)" EXTRA_SETTINGS="$(EXTRA_SETTINGS)" \
+	FAST_LIBS="$(if $(filter $(2),$(TWO_CORNER_STAGES)),$(FAST_LIBS_$(1)))"
 
 define stage_rules
 $(BUILD)/$(1)/$(2).sum: $(3) flow/$(2).tcl flow/common.tcl flow/$(1).tcl \
 		$(if $(SDC_$(1)),$(SDC_$(1)),constraints/$(1).func.sdc) $$(CONSTRAINTS_$(1)) \
-		$$(LIBS_$(1)) $$(LEFS_$(1)) $(EXTRA_SETTINGS) FORCE
+		$$(LIBS_$(1)) $$(LEFS_$(1)) $(if $(filter $(2),$(TWO_CORNER_STAGES)),$$(FAST_LIBS_$(1))) $(EXTRA_SETTINGS) FORCE
 	$$(call stamp,$(1) $(2) $(THREADS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	@echo "$(1): $(2)"
-	@$(call PNR_ENV,$(1)) $$(PNR) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { grep -E 'Error|ERROR' $(BUILD)/$(1)/$(2).log | tail -20; exit 1; }
+	@$(call PNR_ENV,$(1),$(2)) $$(PNR) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { grep -E 'Error|ERROR' $(BUILD)/$(1)/$(2).log | tail -20; exit 1; }
 	@cat $(BUILD)/$(1)/$(2).rpt
 
 .PHONY: $(2)-$(1)
 $(2)-$(1): $(BUILD)/$(1)/$(2).odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,$(BUILD)/$(level)/synth.v)))
-$(foreach level,$(LEVELS),$(foreach pair,pdn:floorplan scan_swap:pdn global_place:scan_swap scan_stitch:global_place detail_place:scan_stitch,\
+$(foreach level,$(LEVELS),$(foreach pair,pdn:floorplan scan_swap:pdn global_place:scan_swap scan_stitch:global_place detail_place:scan_stitch \
+	cts:detail_place global_route:cts detail_route:global_route final:detail_route,\
 	$(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(pair))),$(BUILD)/$(level)/$(word 2,$(subst :, ,$(pair))).odb))))
 
 .PHONY: place-dpd_chain place-huila_dpd
 place-dpd_chain: detail_place-dpd_chain
 place-huila_dpd: detail_place-huila_dpd
+
+# stream from the final DEF with the kit's cells as instances. SRAMs have no
+# GDS and stay empty cells, which sign-off reads as black boxes.
+TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_dpd_chain :=
+GDS_huila_dpd := $(BUILD)/dpd_chain/final.gds
+EMPTY_dpd_chain := fake.*
+EMPTY_huila_dpd := fake.*
+KLAYOUT ?= klayout
+
+define stream_rules
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(GDS_$(1))
+	@echo "$(1): stream"
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+		--output $(BUILD)/$(1)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $$(LEFS_$(1)) \
+		--reference-dir $(BUILD)/$(1) > $(BUILD)/$(1)/stream.log
+	@GDS_ALLOW_EMPTY='$(EMPTY_$(1))' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
+		-rd in_files="$(CELL_GDS) $(GDS_$(1))" -rd seal_file= -rd out_file=$$@ \
+		-rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/stream.log 2>&1 || { tail -20 $(BUILD)/$(1)/stream.log; exit 1; }
+
+.PHONY: route-$(1)
+route-$(1): $(BUILD)/$(1)/final.gds
+endef
+$(foreach level,$(LEVELS),$(eval $(call stream_rules,$(level))))
 
 # partition views for the top, one session a corner
 CORNERS := SS TT FF
@@ -244,7 +284,6 @@ check-reset_x-fails:
 			echo "FAIL reset_x-fails: $$case passed"; exit 1; fi; \
 		echo "PASS reset_x-fails: $$case rejected"; \
 	done
-
 # scan shift through every chain of the stitched netlists, the routed one where it exists
 CELL_MODEL_LIBS := $(call cell_libs,TT)
 layout_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/detail_place.v)

@@ -18,14 +18,27 @@ foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
 
-# slow corner only until the clock tree is built
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty $lib
+# slow corner only until the clock tree is built, fast as well for hold from then on
+if {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne ""} {
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty $lib
+    }
 }
 
 proc load_design {stage} {
     read_db $::results/$stage.odb
     read_constraints
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     source $::platform/setRC.tcl
 }
 
@@ -167,6 +180,10 @@ proc report_stage {stage} {
     puts $out [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $core_area}]]
     puts $out [format "setup_wns_ps %.1f" [worst_slack -max]]
     puts $out [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+    puts $out [format "hold_wns_ps %.1f" [worst_slack -min]]
+    if {[loop_slack] ne ""} {
+        puts $out "loop_slack_ps [loop_slack]"
+    }
     close $out
     puts [read [set in [open $::results/$stage.rpt]]][close $in]
 }
@@ -197,4 +214,54 @@ proc port_registers {} {
         }
     }
     dict values $found
+}
+
+# the loop's own bound is read by the flow alone, and taken off again before reports
+proc bound_loop {} {
+    if {![info exists ::loop_from]} {
+        return
+    }
+    set period [get_property [get_clocks dpd_clk] period]
+    set_max_delay [expr {$period - $::loop_slack}] -from [get_cells $::loop_from] -to [get_cells $::loop_to]
+}
+
+proc free_loop {} {
+    if {[info exists ::loop_from]} {
+        unset_path_exceptions -setup -from [get_cells $::loop_from] -to [get_cells $::loop_to]
+    }
+}
+
+proc loop_slack {} {
+    if {![info exists ::loop_from]} {
+        return ""
+    }
+    set paths [find_timing_paths -path_delay max -from [get_cells $::loop_from] -to [get_cells $::loop_to]]
+    format "%.1f" [get_property [lindex $paths 0] slack]
+}
+
+# spread of the port registers' clock arrival about the mean of all registers, at each corner
+proc report_port_skew {} {
+    set ports [lmap inst [port_registers] {expr {"[$inst getName]/CLK"}}]
+    set lines {}
+    dict for {corner pins} [::clock_arrival::sinks dpd_clk] {
+        set arrivals {}
+        dict for {pin time} $pins {
+            dict set arrivals [get_full_name $pin] $time
+        }
+        set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+        set worst 0.0
+        set worst_pin ""
+        foreach label $ports {
+            if {![dict exists $arrivals $label]} {
+                continue
+            }
+            set gap [expr {abs([dict get $arrivals $label] - $mean)}]
+            if {$gap > $worst} {
+                set worst $gap
+                set worst_pin $label
+            }
+        }
+        lappend lines [format "port_skew_%s_ps %.1f mean %.1f %s" $corner $worst $mean $worst_pin]
+    }
+    return [join $lines \n]
 }

@@ -47,3 +47,18 @@ set port_band 3.24
 set routing_layers M2-M6
 set place_density 0.62
 set setup_margin 0
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_skew 25
+set hold_margin 10
+
+# the saturating accumulate will add up to 180 ps to the entry update loop, so
+# the flow holds that loop to 200 ps of setup slack from the clock tree on.
+set loop_from {*ahead_*}
+set loop_to {*ahead_* *entries*}
+set loop_slack 200
+
+# routing and fill
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -86,9 +86,10 @@ proc instances_of {master_name} {
     lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
 }
 
+# macro pins on M4 and M5 meet their tracks only from an origin on the 48 nm pitch of both layers
 proc place_fixed {inst x y orient} {
     set grid_x [expr {0.048 * round($x / 0.048)}]
-    set grid_y [expr {$::row_height * round($y / $::row_height)}]
+    set grid_y [expr {0.048 * round($y / 0.048)}]
     place_macro -macro_name [$inst getName] -location [list $grid_x $grid_y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }

@@ -1,0 +1,92 @@
+source flow/common.tcl
+load_design detail_place
+
+set_routing_layers -signal $routing_layers -clock $routing_layers
+set_dont_use $::env(DONT_USE)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# macro clock pins leave the clock net until the tree stands, so that the tree
+# builder does not give them a macro branch of their own. The flops that shared
+# the net are kept to find a leaf for each pin afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} {
+            continue
+        }
+        set partners {}
+        foreach other [$net getITerms] {
+            if {[[$other getMTerm] getName] eq "CLK" && [string match SDFH* [[[$other getInst] getMaster] getName]]} {
+                lappend partners [[$other getInst] getName]
+            }
+        }
+        if {![llength $partners]} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] shares its clock net with no flop"
+        }
+        lappend macro_clocks [list $iterm $partners]
+        $iterm disconnect
+    }
+}
+puts "macro clock pins off the tree [llength $macro_clocks]"
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew
+
+# each macro clock pin joins the leaf net of the nearest flop that shared its clock
+foreach entry $macro_clocks {
+    lassign $entry iterm partners
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    set best ""
+    set best_distance 0
+    foreach name $partners {
+        set flop [$block findInst $name]
+        lassign [$flop getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $flop
+            set best_distance $distance
+        }
+    }
+    set leaf [[$best findITerm CLK] getNet]
+    $iterm connect $leaf
+    puts [format "%s/%s on %s, %.1f um from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$leaf getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [$best getName]]
+}
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_stage cts_tree
+
+# setup, then hold at both corners
+bound_loop
+repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+free_loop
+
+global_connect
+check_supplies
+check_endpoints
+
+estimate_parasitics -placement
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $results/cts.timing
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $results/cts.timing
+report_stage cts
+save_stage cts
