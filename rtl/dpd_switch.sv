@@ -34,6 +34,7 @@ module dpd_switch
 
   logic [DIRECTION_WIDTH-1:0]  new_direction;
   logic                        loading;
+  logic                        write_back;
   logic [1:0]                  beat;
   logic [2:0]                  word;
   logic [3:0]                  count;
@@ -94,8 +95,8 @@ module dpd_switch
 
   // sequence
   assign start = switch_q & !busy;
-  assign restoring = busy & !loading & loaded;
-  assign loading_now = busy & (loading | !loaded);
+  assign restoring = busy & !loading & write_back;
+  assign loading_now = busy & (loading | !write_back);
   assign restore_read = restoring & (beat == 2'd0);
   assign restore_write = restoring & (beat == 2'd2);
   assign load_read = loading_now & !count[3];
@@ -141,9 +142,12 @@ module dpd_switch
     end
   end
 
+  // The switch takes the loaded flag as it stood in its start cycle, so a
+  // host write that clears the flag at the same edge still gets a write-back.
   always_ff @(posedge clk) begin
     if (start) begin
       new_direction <= beam_dir_q;
+      write_back <= loaded;
     end
   end
 
