@@ -142,8 +142,8 @@ module dpd_switch
     end
   end
 
-  // The switch takes the loaded flag as it stood in its start cycle, so a
-  // host write that clears the flag at the same edge still gets a write-back.
+  // The loaded flag is taken as it stood in the start cycle, so the switch
+  // still writes back when a host write clears the flag at its start edge.
   always_ff @(posedge clk) begin
     if (start) begin
       new_direction <= beam_dir_q;
