@@ -338,3 +338,30 @@ check-slvt_share-fails:
 	if $(MAKE) --no-print-directory check-slvt_share VT_NETLIST_dpd_chain=$$dir/netlist.v; then \
 		echo "FAIL slvt_share-fails: all_slvt passed"; exit 1; fi; \
 	echo "PASS slvt_share-fails: all_slvt rejected"
+
+# floorplan, channels and utilization on the latest layout of each level, without rebuilding it
+layout_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/detail_place.def)
+FLOORPLAN_DEF_dpd_chain ?= $(call layout_def,dpd_chain)
+FLOORPLAN_DEF_huila_dpd ?= $(call layout_def,huila_dpd)
+
+.PHONY: check-floorplan $(foreach level,$(LEVELS),check-floorplan-$(level)) check-floorplan-fails
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+$(foreach level,$(LEVELS),check-floorplan-$(level)): check-floorplan-%:
+	@mkdir -p $(CHECKS_DIR)/floorplan
+	@test -f $(FLOORPLAN_DEF_$*) || { echo "FAIL floorplan_$*: no layout $(FLOORPLAN_DEF_$*)"; exit 1; }
+	@status=0; LEVEL=$* DEF=$(FLOORPLAN_DEF_$*) LEFS="$(LEFS_$*)" timeout 600 $(OPENROAD) -exit -no_init checks/floorplan_check.tcl \
+		> $(CHECKS_DIR)/floorplan/$*.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|FIGURE) ' $(CHECKS_DIR)/floorplan/$*.log || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^floorplan check: all passed' $(CHECKS_DIR)/floorplan/$*.log; then \
+		echo "FAIL floorplan_$*: $(FLOORPLAN_DEF_$*), see $(CHECKS_DIR)/floorplan/$*.log"; exit 1; fi; \
+	echo "PASS floorplan_$*: $(FLOORPLAN_DEF_$*)"
+
+# a partition moved 4 um along its row must fail it
+check-floorplan-fails:
+	@dir=$(CHECKS_DIR)/cases/wide_channel; mkdir -p $$dir; \
+	LEFS="$(LEFS_huila_dpd)" DEF=$(FLOORPLAN_DEF_huila_dpd) OUT=$$dir/layout.def \
+		timeout 600 $(OPENROAD) -exit -no_init tests/cases/wide_channel.tcl > $$dir/case.log 2>&1 \
+		|| { echo "FAIL floorplan-fails: could not make the case, see $$dir/case.log"; exit 1; }; \
+	if $(MAKE) --no-print-directory check-floorplan-huila_dpd FLOORPLAN_DEF_huila_dpd=$$dir/layout.def CHECKS_DIR=$$dir; then \
+		echo "FAIL floorplan-fails: wide_channel passed"; exit 1; fi; \
+	echo "PASS floorplan-fails: wide_channel rejected"

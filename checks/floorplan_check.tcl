@@ -70,10 +70,14 @@ if {$level eq "dpd_chain"} {
         set area 0.0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
+            if {[$master getType] eq "CORE_SPACER"} {
+                continue
+            }
             set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
         }
         set percent [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
         set goal [dict get $target utilization]
+        puts [format "FIGURE utilization_pct_dpd_chain %.1f" $percent]
         verdict utilization [expr {abs($percent - $goal) <= [dict get $target tolerance]}] \
             [format "%.1f%% of the core, target %.1f%%" $percent $goal]
         verdict utilization_setting [expr {abs(100.0 * $utilization - $goal) < 0.01}] \
@@ -125,26 +129,98 @@ if {$level eq "dpd_chain"} {
     check block_rows {
         set chains [sorted_macros $block_cell]
         set faults {}
-        set gaps {}
         for {set chain 0} {$chain < [llength $chains]} {incr chain} {
             set inst [lindex $chains $chain]
             set orient [expr {$chain < 4 ? "MX" : "R0"}]
             if {[$inst getOrient] ne $orient} {
                 lappend faults "[$inst getName] is [$inst getOrient], not $orient"
             }
-            if {$chain % 4} {
-                set west [lindex $chains [expr {$chain - 1}]]
-                lappend gaps [um [expr {[[$inst getBBox] xMin] - [[$west getBBox] xMax]}]]
-            }
         }
         if {[llength $chains] != 8} {
             lappend faults "[llength $chains] blocks"
         }
-        set widest [tcl::mathfunc::max {*}$gaps]
-        if {$widest > [dict get $target channel_most]} {
-            lappend faults "channel of $widest um"
+        verdict block_rows [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : "two rows of four, pins toward the spine"}]
+    }
+
+    # a gap along a row is a plain channel, and so is any gap between the rows
+    # that holds no logic; only the spine may be wider
+    check channels {
+        set chains [sorted_macros $block_cell]
+        set widest 0.0
+        set spine 0.0
+        set faults {}
+        foreach inst $chains {
+            set box [$inst getBBox]
+            set east ""
+            set north ""
+            foreach other $chains {
+                set facing [$other getBBox]
+                if {[$facing yMin] < [$box yMax] && [$facing yMax] > [$box yMin] && [$facing xMin] >= [$box xMax]} {
+                    set gap [expr {[$facing xMin] - [$box xMax]}]
+                    if {$east eq "" || $gap < $east} {
+                        set east $gap
+                    }
+                }
+                if {[$facing xMin] < [$box xMax] && [$facing xMax] > [$box xMin] && [$facing yMin] >= [$box yMax]} {
+                    set gap [expr {[$facing yMin] - [$box yMax]}]
+                    if {$north eq "" || $gap < $north} {
+                        set north $gap
+                    }
+                }
+            }
+            if {$east ne ""} {
+                set widest [expr {max($widest, [um $east])}]
+            }
+            if {$north eq ""} {
+                continue
+            }
+            if {[um $north] <= [dict get $target channel_most]} {
+                set widest [expr {max($widest, [um $north])}]
+                continue
+            }
+            set inside 0
+            foreach cell $cells {
+                set cell_box [$cell getBBox]
+                if {[$cell_box yMin] >= [$box yMax] && [$cell_box yMax] <= [$box yMax] + $north &&
+                    [$cell_box xMin] >= [$box xMin] && [$cell_box xMax] <= [$box xMax]} {
+                    incr inside
+                }
+            }
+            if {$inside == 0 || [um $north] < $spine_least} {
+                lappend faults [format "%.2f um above %s with %d cells" [um $north] [$inst getName] $inside]
+            } else {
+                set spine [expr {max($spine, [um $north])}]
+            }
         }
-        verdict block_rows [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : "two rows of four, pins toward the spine, channels up to $widest um"}]
+        puts [format "FIGURE channel_max_um %.2f" $widest]
+        puts [format "FIGURE spine_um %.2f" $spine]
+        if {$widest > [dict get $target channel_most]} {
+            lappend faults [format "channel of %.2f um" $widest]
+        }
+        verdict channels [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] :
+            [format "plain channels up to %.2f um, spine %.2f um" $widest $spine]}]
+    }
+
+    check utilization {
+        set block_area 0.0
+        set cell_area 0.0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master getType] eq "CORE_SPACER"} {
+                continue
+            }
+            set area [expr {[$master getWidth] * double([$master getHeight])}]
+            if {[$master isBlock]} {
+                set block_area [expr {$block_area + $area}]
+            } else {
+                set cell_area [expr {$cell_area + $area}]
+            }
+        }
+        set core_area [expr {[$core dx] * double([$core dy])}]
+        set percent [expr {100.0 * ($block_area + $cell_area) / $core_area}]
+        set outside [expr {100.0 * $cell_area / ($core_area - $block_area)}]
+        puts [format "FIGURE utilization_pct_huila_dpd %.1f" $percent]
+        puts [format "FIGURE top_cell_utilization_pct %.1f" $outside]
     }
 
     check pin_sides {
