@@ -199,7 +199,7 @@ module dpd_apply
   end
 
   always_ff @(posedge clk) begin
-    if (!valid[8]) begin
+    if (!rst_n || !valid[8]) begin
       out_i <= '0;
     end else if (rounded_re > 20'sd32767) begin
       out_i <= 16'h7fff;
@@ -211,7 +211,7 @@ module dpd_apply
   end
 
   always_ff @(posedge clk) begin
-    if (!valid[8]) begin
+    if (!rst_n || !valid[8]) begin
       out_q <= '0;
     end else if (rounded_im > 20'sd32767) begin
       out_q <= 16'h7fff;
