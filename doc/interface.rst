@@ -284,9 +284,15 @@ Register bus of the partition
 3. The top lowers ``reg_req``; the partition lowers ``reg_ack`` and sets
    ``reg_rdata`` to 0. A new request starts only after ``reg_ack`` is 0.
 
-A write takes effect at the end of the cycle before ``reg_ack`` rises. Set
-store and capture accesses take one or two cycles more, and wait while a beam
-switch or a capture is in progress.
+An access is made in the first cycle in which the partition clock runs,
+``reg_req`` has been registered at 1 and ``reg_ack`` is 0. ``reg_ack`` then
+rises 2 cycles after ``reg_req`` for a register (3 if the partition clock was
+stopped), one cycle later for a read of the set store or the capture memory,
+and two cycles later for a set store write (read, merge, write back). A write
+takes effect at the end of the cycle before ``reg_ack`` rises. Set store
+accesses wait while a beam switch is in progress, and capture memory reads
+while a capture is. Writes to read-only offsets are acknowledged and ignored,
+and ``reg_rdata`` is 0 for a write.
 
 Where requests meet
 -------------------

@@ -402,6 +402,11 @@ samples that passed through the old or a partly loaded table trains nothing
 beam's table"). The sample path keeps running through the switch and reads the
 working tables as they are written.
 
+The write-back is decided by the loaded flag as it stands in the cycle in
+which the switch starts. Inside the engine the set store reads and writes may
+fall in other cycles than those above, as long as the working-table writes and
+``busy`` keep the cycles given.
+
 Loaded flag. Reset clears it, with the current direction 0. A host write to
 set ``a`` or ``a + 1`` (``a + 1`` only if ``a < 63``) of the current direction
 clears it too, so a calibrated set is never overwritten by an unloaded table
