@@ -149,7 +149,7 @@ $(foreach level,$(LEVELS),$(eval $(call stream_rules,$(level))))
 
 # partition views for the top, one session a corner
 CORNERS := SS TT FF
-$(BUILD)/dpd_chain/abstract.sum: $(BUILD)/dpd_chain/detail_place.odb flow/abstract.tcl flow/common.tcl flow/dpd_chain.tcl \
+$(BUILD)/dpd_chain/abstract.sum: $(BUILD)/dpd_chain/final.odb flow/abstract.tcl flow/common.tcl flow/dpd_chain.tcl \
 		constraints/dpd_chain.func.sdc $(CONSTRAINTS_dpd_chain) FORCE
 	$(call stamp,abstract $(CORNERS))
 

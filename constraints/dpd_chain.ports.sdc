@@ -5,8 +5,13 @@ set srams [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x6
 set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
 
-# board side of every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# board side of every port. The timing views leave the clock port undriven,
+# because the model would count that driver into every arc.
+if {[info exists ::writing_views] && $::writing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # the top keeps 55% of each port path, and the partition's root clock insertion falls in the other 45%.
