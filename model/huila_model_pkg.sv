@@ -62,7 +62,8 @@ package huila_model_pkg;
     bit reset_top;
     int reset_cycles;
 
-    // spine registers
+    // spine registers and the south-edge TDD register
+    bit [7:0] tdd_q;
     bit west_valid[CHAINS];
     bit signed [15:0] west_i[CHAINS];
     bit signed [15:0] west_q[CHAINS];
@@ -121,6 +122,7 @@ package huila_model_pkg;
       cycle = 0;
       errors = 0;
       reset_cycles = 0;
+      tdd_q = 0;
       accesses_done = 0;
       transfers_accepted = 0;
       strobes_taken = 0;
@@ -358,7 +360,7 @@ package huila_model_pkg;
         chain_in[c].fb_q = spine_fb[c].q;
         chain_in[c].beam_switch = switch_out[c];
         chain_in[c].beam_dir = dir_out[c];
-        chain_in[c].tdd_tx_on = pins.tdd_tx_on[c];
+        chain_in[c].tdd_tx_on = tdd_q[c];
       end
       if (reset_top)
         bridge_step(chain_in);
@@ -444,6 +446,8 @@ package huila_model_pkg;
       // partitions
       for (int c = 0; c < CHAINS; c++)
         chain_out[c] = chain[c].step(chain_in[c]);
+
+      tdd_q = pins.tdd_tx_on;
 
       // reset synchronizer, pipeline and the copy for the port logic
       reset_top = reset_pipe[2];

@@ -211,14 +211,22 @@ module huila_dpd_tb;
     end
   end
 
-  // hresetn, driven away from hclk edges
+  // hresetn, driven away from hclk edges; the slave idles with OKAY, also in reset
   initial begin
+    int low_cycles;
+    low_cycles = 0;
     forever begin
       @(posedge hclk);
       #(HCLK_PERIOD * 0.5);
       hresetn = hclk_reset_hold == 0;
       if (hclk_reset_hold > 0)
         hclk_reset_hold--;
+      #(HCLK_PERIOD * 0.42);
+      low_cycles = hresetn === 1'b0 ? low_cycles + 1 : 0;
+      if (checking && !bus_active && (low_cycles == 0 || low_cycles > 3)
+          && (hreadyout !== 1'b1 || hresp !== 1'b0))
+        fail($sformatf("AHB slave not idle with OKAY: hreadyout %b hresp %b hresetn %b", hreadyout, hresp,
+                       hresetn));
     end
   end
 
@@ -252,6 +260,9 @@ module huila_dpd_tb;
     if (tx_mode[c] == 1) begin
       i = rand_range(-tx_amp_high[c], tx_amp_high[c]);
       q = rand_range(-tx_amp_high[c], tx_amp_high[c]);
+    end else if (tx_mode[c] == 3) begin
+      i = tx_amp_low[c];
+      q = tx_amp_high[c];
     end else begin
       magnitude = real'(tx_amp_low[c]) + rand_real() * real'(tx_amp_high[c] - tx_amp_low[c]);
       tx_phase[c] += 0.3 + 2.0 * rand_real();
@@ -427,6 +438,7 @@ module huila_dpd_tb;
 
   int ahb_id;
   int ahb_errors_seen;
+  bit bus_active;
 
   function automatic beat_t make_beat(bit write, bit [31:0] address, bit [31:0] data, bit [2:0] size = 3'd2,
                                       bit [1:0] trans = NONSEQ, bit [2:0] burst = 3'd0);
@@ -466,6 +478,7 @@ module huila_dpd_tb;
     data_beat = -1;
     waits = 0;
     error_first = 0;
+    bus_active = 1;
     while (next < beats.size() || data_beat >= 0) begin
       @(posedge hclk);
       #(1.0);
@@ -488,6 +501,7 @@ module huila_dpd_tb;
         for (int n = (data_beat >= 0 ? data_beat : next); n < beats.size(); n++)
           responses[n].aborted = 1;
         ahb_idle();
+        bus_active = 0;
         return;
       end
       ready = hreadyout;
@@ -527,6 +541,7 @@ module huila_dpd_tb;
       end
     end
     ahb_idle();
+    bus_active = 0;
   endtask
 
   function automatic bit decode_error(beat_t beat);
@@ -944,6 +959,7 @@ module huila_dpd_tb;
   // tests
 
   task automatic test_workload();
+    int window_start;
     int window;
     int lowest;
     int latency_high;
@@ -958,32 +974,33 @@ module huila_dpd_tb;
     route(1, 5, 0.95, -45.0);
     top_write(TOP_FIR_COEF + 4 * 5, 12'd960);
     top_write(TOP_FIR_COEF + 4 * 5 + 1, 12'd64);
-    load_sets(0, 0, 3);
-    load_sets(7, 10, 3);
     observer(0, 1, 2, 13, 1.05, 30.0, 0.08);
     observer(1, 1, 5, 13, 0.95, -45.0, 0.05);
 
     for (int c = 0; c < 8; c++) begin
       first_din_cycle[c] = -1;
       first_dout_cycle[c] = -1;
-      out_count[c] = 0;
     end
     counting = 1;
     slot_start(8'hff, 16, 2, 100, 6000, 26000);
     wait_cycles(100);
     for (int c = 0; c < 8; c++)
       out_count[c] = 0;
+    window_start = cycle;
+    $display("FIGURE workload_from_ns %0d", int'($realtime));
 
-    // sustained window with beam switches on chains 0 and 7
-    window = 0;
+    // sustained window: the host loads sets, then beams switch on chains 0 and 7
+    load_sets(0, 0, 3);
+    load_sets(7, 10, 3);
     for (int round = 0; round < 20; round++) begin
       beam(0, rand_range(0, 31));
       beam(7, 160 + rand_range(0, 31));
       strobe();
       wait_cycles(80);
-      window += 80;
     end
     counting = 0;
+    window = cycle - window_start;
+    $display("FIGURE workload_to_ns %0d", int'($realtime));
 
     lowest = 100;
     latency_high = 0;
@@ -1001,6 +1018,7 @@ module huila_dpd_tb;
     end
     if (latency_high != 11 || latency_low != 11)
       fail($sformatf("latency %0d to %0d cycles, expected 11", latency_low, latency_high));
+    $display("sustained window of %0d cycles", window);
     $display("FIGURE throughput_pct %0d", lowest);
     $display("FIGURE latency_cycles %0d", latency_high);
     $display("FIGURE latency_spread_cycles %0d", latency_high - latency_low);
@@ -1156,6 +1174,7 @@ module huila_dpd_tb;
   endtask
 
   task automatic test_ahb();
+    int capture_pairs[5] = '{0, 1, 255, 256, 511};
     bit [31:0] data;
     bit [31:0] values[$];
     bus_job job;
@@ -1267,6 +1286,25 @@ module huila_dpd_tb;
     chain_write(7, 12'h000, 32'h0000_0021);
     wait_cycles(20);
     check_top_status();
+
+    // capture through the bridge on a constant stream, so that the model's later start
+    // sees the same pairs; a read of the capture memory waits for the capture to end
+    configure_chain(6, 32'h40, 8);
+    route(0, 6, 1.0, 0.0);
+    observer(0, 2, 6, 12, 0.9, 20.0, 0.0);
+    slot_start(8'h40, 16, 3, 100, 12000, -7000);
+    wait_cycles(60);
+    chain_write(6, 12'h002, 32'h0000_0001);
+    chain_check(6, 12'h402);
+    chain_check(6, 12'h002);
+    foreach (capture_pairs[n]) begin
+      chain_check(6, 12'h400 + 2 * capture_pairs[n]);
+      chain_check(6, 12'h401 + 2 * capture_pairs[n]);
+    end
+    slot_end(8'h40, 0);
+    fb_mode[0] = 0;
+    wait_clocks_off(8'hff);
+    check_top_status();
   endtask
 
   // dpd_rst_n alone, in mid-traffic, with transfers offered in every cycle around its end
@@ -1333,6 +1371,8 @@ module huila_dpd_tb;
     check_status(1);
     slot_end(8'h42, 0);
     wait_clocks_off(8'hff);
+    check_set(1, 0, 1);
+    check_set(1, 1, 1);
   endtask
 
   // hresetn alone and both resets together, at minimum length, during and after accesses
@@ -1582,6 +1622,15 @@ module huila_dpd_tb;
     wait_cycles(100);
     tx_mode[7] = 0;
     wait_cycles(40);
+    wait_clocks_off(8'hff);
+
+    // the same with tdd_tx_on raised while samples already arrive
+    traffic(7, 1, 100, 0, 20000);
+    wait_cycles(20);
+    tdd[7] = 1;
+    wait_cycles(60);
+    slot_end(8'h80, 0);
+    wait_cycles(40);
     fb_mode[0] = 0;
     wait_clocks_off(8'hff);
     check_wtable(7);
@@ -1636,6 +1685,7 @@ module huila_dpd_tb;
     measure_loop = 0;
     ahb_id = 0;
     ahb_errors_seen = 0;
+    bus_active = 0;
     ready_low_cycles = 0;
     compared_cycles = 0;
     compared_samples = 0;
