@@ -1154,10 +1154,16 @@ module huila_dpd_tb;
     beam(4, 656, 1);
     wait_cycles(150);
     slot_end(8'h10, 0);
-    while (model.chain[4].drain > 4 || model.chain[4].drain == 0)
-      wait_cycles(1);
-    beam(4, 645, 1);
-    wait_switches();
+    for (int offset = 2; offset < 9; offset++) begin
+      while (model.chain[4].drain != offset)
+        wait_cycles(1);
+      beam(4, offset % 2 ? 645 : 660, 1);
+      wait_switches();
+      wait_clocks_off(8'h10);
+      slot_start(8'h10, 16, 2, 90, 4000, 24000);
+      wait_cycles(60);
+      slot_end(8'h10, 0);
+    end
     wait_clocks_off(8'h10);
     check_status(4);
     check_set(4, 40);
@@ -1453,8 +1459,10 @@ module huila_dpd_tb;
       chain_check(5, 12'h000);
     end
 
-    // minimum hresetn while a set store write waits behind a beam switch
+    // minimum hresetn while a set store write waits behind a beam switch with write-back
     beam(2, 8, 1);
+    wait_switches();
+    beam(2, 5, 1);
     wait_cycles(3);
     job = new(0, 0);
     job.beats.push_back(make_beat(1, chain_address(2, 12'h800 + 32 * 1 + 7), 32'h0111_1111));
@@ -1463,6 +1471,9 @@ module huila_dpd_tb;
       begin
         repeat (4) @(posedge hclk);
         hclk_reset_hold = 4;
+        repeat (2) @(posedge hclk);
+        if (!model.chain[2].busy)
+          fail("the switch is over before hresetn, so the set store write was not held up");
       end
     join
     if (!job.responses[0].aborted)
