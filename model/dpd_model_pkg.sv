@@ -348,6 +348,11 @@ package dpd_model_pkg;
     endfunction
 
     function void reset_gated();
+      // a memory write in the first reset cycle is not defined, so its word is forgotten
+      if (gated_known && capture_active)
+        capture_known[capture_count] = 0;
+      if (gated_known && busy && write_back && switch_count <= 23 && switch_count % 3 == 2)
+        forget_rows(dir_set(current_dir), switch_count / 3);
       adapt_en = 0;
       mu = 7;
       delay = 0;
@@ -549,6 +554,12 @@ package dpd_model_pkg;
           table_i[k][entry] = interp_entry(a_i, b_i, weight);
           table_q[k][entry] = interp_entry(a_q, b_q, weight);
         end
+    endfunction
+
+    function void forget_rows(int set, int word);
+      bank_known[set & 1][set_row(set, word)] = 0;
+      if (set < 63)
+        bank_known[(set + 1) & 1][set_row(set + 1, word)] = 0;
     endfunction
 
     function bit set_brackets_current(int set);
