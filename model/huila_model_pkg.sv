@@ -277,6 +277,15 @@ package huila_model_pkg;
       return !access_busy && access_queue.size() == 0;
     endfunction
 
+    // set store accesses wait out a switch, capture memory reads a capture
+    function bit access_waits(int c);
+      if (access.address >= ADDR_SET)
+        return chain[c].busy || chain[c].switch_q || switch_out[c];
+      if (access.address >= ADDR_CAPTURE_MEM && !access.write)
+        return chain[c].capture_active;
+      return 0;
+    endfunction
+
     // Chain accesses run a four-phase handshake on the model's register bus:
     // request, two cycles to the commit, acknowledge, release. Set store and
     // capture accesses wait in the commit phase while the partition blocks them.
@@ -309,8 +318,7 @@ package huila_model_pkg;
         end
         2: begin
           pins[c].reg_req = 1;
-          if (!chain[c].read_blocked(access.address) && !(access.write && chain[c].busy
-                                                           && chain[c].is_memory_address(access.address))) begin
+          if (!access_waits(c)) begin
             if (access.write) begin
               pins[c].reg_commit = 1;
               read_data[access.id] = 0;

@@ -144,6 +144,7 @@ module huila_dpd_tb;
   int tx_amp_high[8];
   real tx_phase[8];
   bit tdd[8];
+  bit was_clocked[8];
 
   // feedback streams
   int fb_mode[2];
@@ -246,13 +247,20 @@ module huila_dpd_tb;
     return int'(value);
   endfunction
 
+  // no enable term of the chain's clock is set, so a running clock stops after this cycle
+  function automatic bit clock_stops(int c);
+    return model.chain[c].rst_q && model.chain[c].hold == 0 && !model.chain[c].tdd_q && !model.chain[c].req_q
+           && !model.chain[c].switch_q && !model.chain[c].busy && !model.chain[c].capture_active
+           && model.chain[c].drain == 0 && model.idle();
+  endfunction
+
   // one transmit sample
   function automatic void make_sample(input int c, output bit valid, output int i, output int q);
     real magnitude;
     valid = 0;
     i = 0;
     q = 0;
-    if (tx_mode[c] == 0)
+    if (tx_mode[c] == 0 || tx_mode[c] > 3)
       return;
     if (rand_range(0, 99) >= tx_density[c])
       return;
@@ -307,9 +315,19 @@ module huila_dpd_tb;
       dout_hist_q[n][slot] = $signed(expected.dout_q[16 * n +: 16]);
     end
 
-    // samples
+    // samples; modes 4 and 5 offer one sample in the last clocked or first stopped cycle
     for (int n = 0; n < 8; n++) begin
-      make_sample(n, valid, i, q);
+      if (tx_mode[n] == 4 || tx_mode[n] == 5) begin
+        valid = tx_mode[n] == 4 ? model.chain_out[n].clock_on && clock_stops(n)
+                                : !model.chain_out[n].clock_on && was_clocked[n];
+        i = rand_range(-20000, 20000);
+        q = rand_range(-20000, 20000);
+        if (valid)
+          tx_mode[n] = 0;
+      end else begin
+        make_sample(n, valid, i, q);
+      end
+      was_clocked[n] = model.chain_out[n].clock_on;
       din_valid[n] = valid;
       din_i[16 * n +: 16] = valid ? 16'(i) : 16'(rand32());
       din_q[16 * n +: 16] = valid ? 16'(q) : 16'(rand32());
@@ -817,6 +835,13 @@ module huila_dpd_tb;
     top_write(TOP_FB_GAIN + c, {4'b0, 12'(g_q), 4'b0, 12'(g_i)});
   endtask
 
+  task automatic fir(int c, int h0, int h1, int h2, int h3);
+    top_write(TOP_FIR_COEF + 4 * c, 32'(h0) & 32'hfff);
+    top_write(TOP_FIR_COEF + 4 * c + 1, 32'(h1) & 32'hfff);
+    top_write(TOP_FIR_COEF + 4 * c + 2, 32'(h2) & 32'hfff);
+    top_write(TOP_FIR_COEF + 4 * c + 3, 32'(h3) & 32'hfff);
+  endtask
+
   task automatic beam(int c, int dir, bit strobe = 0);
     beam_step_t step;
     step.valid = 1;
@@ -972,8 +997,8 @@ module huila_dpd_tb;
       configure_chain(c, (c == 2 || c == 5) ? 32'h41 : 32'h40, 20);
     route(0, 2, 1.05, 30.0);
     route(1, 5, 0.95, -45.0);
-    top_write(TOP_FIR_COEF + 4 * 5, 12'd960);
-    top_write(TOP_FIR_COEF + 4 * 5 + 1, 12'd64);
+    fir(2, 900, 100, 40, -16);
+    fir(5, 960, 64, -24, 24);
     observer(0, 1, 2, 13, 1.05, 30.0, 0.08);
     observer(1, 1, 5, 13, 0.95, -45.0, 0.05);
 
@@ -1052,6 +1077,7 @@ module huila_dpd_tb;
   endtask
 
   task automatic test_beam();
+    int weights[4] = '{3, 8, 13, 6};
     bit [31:0] data;
     int dirs[8];
 
@@ -1177,6 +1203,37 @@ module huila_dpd_tb;
     wait_switches();
     check_set(4, 40, 1);
     check_status(4);
+
+    // every chain: write-backs with odd and even weights, then a host write to the
+    // upper bracketing set, after which the next switch writes nothing back
+    for (int c = 0; c < 8; c++)
+      if (c != 4)
+        load_sets(c, 40, 2);
+    foreach (weights[n]) begin
+      for (int c = 0; c < 8; c++)
+        beam(c, 640 + (weights[n] + c) % 16);
+      strobe();
+      beam_gap(64);
+      wait_beam_plan();
+      wait_switches();
+    end
+    for (int c = 0; c < 8; c++) begin
+      check_set(c, 40, 1);
+      check_set(c, 41, 1);
+    end
+    for (int c = 0; c < 8; c++) begin
+      chain_write(c, 12'h800 + 32 * 41 + 16 + c, {4'b0, set_value(1, c)});
+      check_status(c);
+      beam(c, 643);
+    end
+    strobe();
+    wait_beam_plan();
+    wait_switches();
+    for (int c = 0; c < 8; c++) begin
+      check_status(c);
+      for (int e = 0; e < 16; e += 5)
+        chain_check(c, 12'h800 + 32 * 40 + e);
+    end
   endtask
 
   task automatic test_ahb();
@@ -1293,24 +1350,53 @@ module huila_dpd_tb;
     wait_cycles(20);
     check_top_status();
 
-    // capture through the bridge on a constant stream, so that the model's later start
-    // sees the same pairs; a read of the capture memory waits for the capture to end
-    configure_chain(6, 32'h40, 8);
-    route(0, 6, 1.0, 0.0);
-    observer(0, 2, 6, 12, 0.9, 20.0, 0.0);
-    slot_start(8'h40, 16, 3, 100, 12000, -7000);
-    wait_cycles(60);
-    chain_write(6, 12'h002, 32'h0000_0001);
-    chain_check(6, 12'h402);
-    chain_check(6, 12'h002);
-    foreach (capture_pairs[n]) begin
-      chain_check(6, 12'h400 + 2 * capture_pairs[n]);
-      chain_check(6, 12'h401 + 2 * capture_pairs[n]);
+    // captures on every chain through the bridge, on constant streams so that the
+    // model's later start sees the same pairs; chains 1 and 6 get feedback, the
+    // others zero data; a read of the capture memory waits for the capture to end
+    route(0, 1, 1.0, 0.0);
+    route(1, 6, 1.0, 0.0);
+    observer(0, 2, 1, 12, 0.9, 20.0, 0.0);
+    observer(1, 2, 6, 12, 1.1, -70.0, 0.0);
+    for (int round = 0; round < 2; round++) begin
+      for (int c = 0; c < 8; c++) begin
+        configure_chain(c, 32'h40, 8 + c);
+        tdd[c] = 1;
+      end
+      wait_cycles(16);
+      for (int c = 0; c < 8; c++)
+        traffic(c, 3, 100, 3000 + 1500 * c + 700 * round, -2000 - 900 * c + 3100 * round);
+      wait_cycles(60);
+      for (int c = 0; c < 8; c++)
+        chain_write(c, 12'h002, 32'h0000_0001);
+      chain_check(3, 12'h402);
+      chain_write(5, 12'h002, 32'h0000_0001);
+      for (int c = 0; c < 8; c++)
+        chain_check(c, 12'h002);
+      wait_cycles(600);
+      for (int c = 0; c < 8; c++) begin
+        chain_check(c, 12'h002);
+        foreach (capture_pairs[n]) begin
+          chain_check(c, 12'h400 + 2 * capture_pairs[n]);
+          chain_check(c, 12'h401 + 2 * capture_pairs[n]);
+        end
+      end
+      slot_end(8'hff, 0);
+      wait_clocks_off(8'hff);
     end
-    slot_end(8'h40, 0);
     fb_mode[0] = 0;
-    wait_clocks_off(8'hff);
-    check_top_status();
+    fb_mode[1] = 0;
+
+    // ERROR beats pipelined between accepted ones
+    job = new();
+    job.beats.push_back(make_beat(1, 32'h0002_c000, 32'h1));
+    job.beats.push_back(make_beat(1, top_address(TOP_FB_ROUTE), 32'h0000_0093));
+    job.beats.push_back(make_beat(0, top_address(TOP_FB_ROUTE), 0));
+    job.beats.push_back(make_beat(1, chain_address(4, 12'h000), 32'h0000_0031));
+    job.beats.push_back(make_beat(0, chain_address(4, 12'h000) + 2, 0));
+    job.beats.push_back(make_beat(0, chain_address(4, 12'h000), 0));
+    job.beats.push_back(make_beat(1, top_address(TOP_FB_ROUTE), 32'h0000_00ff, 3'd1));
+    job.beats.push_back(make_beat(0, top_address(TOP_FB_ROUTE), 0));
+    bus_submit(job);
   endtask
 
   // dpd_rst_n alone, in mid-traffic, with transfers offered in every cycle around its end
@@ -1459,6 +1545,23 @@ module huila_dpd_tb;
       chain_check(5, 12'h000);
     end
 
+    // a capture start as the last access before a reset must not run again after it
+    for (int parity = 0; parity < 4; parity++) begin
+      if (parity % 2)
+        bus_check(top_address(TOP_FB_ROUTE));
+      chain_write(4, 12'h002, 32'h0000_0001);
+      wait_cycles(560);
+      chain_check(4, 12'h002);
+      if (parity < 2)
+        reset_hclk(4);
+      else
+        reset_dpd(12);
+      wait_bridge();
+      chain_check(4, 12'h002);
+      wait_cycles(40);
+      chain_check(4, 12'h002);
+    end
+
     // minimum hresetn while a set store write waits behind a beam switch with write-back
     beam(2, 8, 1);
     wait_switches();
@@ -1504,8 +1607,7 @@ module huila_dpd_tb;
     configure_chain(6, 32'h31, 60);
     route(0, 3, 1.0, 120.0);
     route(1, 6, 1.0, -120.0);
-    top_write(TOP_FIR_COEF + 4 * 6, 12'd768);
-    top_write(TOP_FIR_COEF + 4 * 6 + 1, 12'd256);
+    fir(6, 768, 256, 20, -20);
     observer(0, 1, 3, 33, 1.1, 120.0, 0.0);
     observer(1, 1, 6, 53, 0.92, -120.0, 0.0);
     slot_start(8'h48, 16, 2, 100, 9000, 20000);
@@ -1544,6 +1646,24 @@ module huila_dpd_tb;
     wait_clocks_off(8'h48);
     check_wtable(3);
     check_wtable(6);
+
+    // full-scale samples and an inverted loop at MU = 0 drive the updates into saturation
+    for (int c = 0; c < 8; c += 2) begin
+      configure_chain(c, 32'h01, 10);
+      configure_chain(c + 1, 32'h01, 12);
+      route(0, c, 1.0, 0.0);
+      route(1, c + 1, 1.0, 0.0);
+      observer(0, 1, c, 3, 1.0, 180.0, 0.0);
+      observer(1, 1, c + 1, 5, 0.9, 0.0, 0.5);
+      slot_start(8'h3 << c, 16, 1, 100, 0, 32768);
+      wait_cycles(150);
+      slot_end(8'h3 << c, 0);
+      wait_clocks_off(8'hff);
+      check_wtable(c);
+      check_wtable(c + 1);
+    end
+    fb_mode[0] = 0;
+    fb_mode[1] = 0;
   endtask
 
   // loop error at the chain: input sample against the feedback with the path's phase taken out
@@ -1648,6 +1768,48 @@ module huila_dpd_tb;
     check_top_status();
   endtask
 
+  // R7: samples offered in the last clocked cycle of a drain wait in the spine register
+  // for the next wake, those in the first stopped cycle are lost
+  task automatic test_drain();
+    int delays[8] = '{0, 250, 100, 224, 5, 250, 31, 200};
+
+    for (int c = 0; c < 8; c++)
+      configure_chain(c, 32'h40, delays[c]);
+    for (int variant = 4; variant < 6; variant++) begin
+      // drain from the fall of tdd_tx_on
+      for (int c = 0; c < 8; c++)
+        tdd[c] = 1;
+      wait_cycles(30);
+      for (int c = 0; c < 8; c++) begin
+        tdd[c] = 0;
+        tx_mode[c] = variant;
+      end
+      wait_cycles(4);
+      wait_clocks_off(8'hff);
+      wait_cycles(20);
+
+      // drain from the last sample
+      slot_start(8'hff, 16, 1, 80, 0, 20000);
+      wait_cycles(50);
+      slot_end(8'hff, 0);
+      for (int c = 0; c < 8; c++)
+        tx_mode[c] = variant;
+      wait_cycles(4);
+      wait_clocks_off(8'hff);
+      wait_cycles(20);
+      for (int c = 0; c < 8; c++)
+        if (tx_mode[c] != 0)
+          fail($sformatf("chain %0d: no drain boundary seen", c));
+
+      // the next wake shows what the spine registers held
+      slot_start(8'hff, 16, 1, 80, 0, 20000);
+      wait_cycles(20);
+      slot_end(8'hff, 0);
+      wait_clocks_off(8'hff);
+    end
+    check_top_status();
+  endtask
+
   function automatic void finish_run();
     int model_errors;
     model_errors = model.errors + model.chain_errors();
@@ -1704,6 +1866,7 @@ module huila_dpd_tb;
     hclk_reset_hold = 0;
     for (int c = 0; c < 8; c++) begin
       tx_mode[c] = 0;
+      was_clocked[c] = 0;
       tx_density[c] = 0;
       tx_amp_low[c] = 0;
       tx_amp_high[c] = 0;
@@ -1748,6 +1911,7 @@ module huila_dpd_tb;
       "reset_bus": test_reset_bus();
       "loop": test_loop();
       "tdd": test_tdd();
+      "drain": test_drain();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
