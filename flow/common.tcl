@@ -77,6 +77,11 @@ proc check_endpoints {} {
         if {![regexp {^\s+(\S+)$} $line -> name]} {
             continue
         }
+        # an input that drives nothing has no path to time, whatever its reference pin
+        set port [$block findBTerm $name]
+        if {$port ne "NULL" && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+            continue
+        }
         if {[regexp {^(.*)/SI$} $name -> inst_name]} {
             set inst [$block findInst $inst_name]
             if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {

@@ -13,7 +13,8 @@ set block [ord::get_db_block]
 # the net are kept to find a leaf for each pin afterwards.
 set macro_clocks {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match $clock_pins_on_leaves [$master getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -38,7 +39,10 @@ puts "macro clock pins off the tree [llength $macro_clocks]"
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew
 
-# each macro clock pin joins the leaf net of the nearest flop that shared its clock
+# each macro clock pin gets a buffer of its own beside the leaf buffer of the
+# nearest flop that shared its clock, so that it sees the flops' latency
+# without loading their leaf net
+set serial 0
 foreach entry $macro_clocks {
     lassign $entry iterm partners
     lassign [$iterm getAvgXY] found x y
@@ -56,11 +60,20 @@ foreach entry $macro_clocks {
             set best_distance $distance
         }
     }
-    set leaf [[$best findITerm CLK] getNet]
-    $iterm connect $leaf
-    puts [format "%s/%s on %s, %.1f um from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$leaf getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [$best getName]]
+    set leaf_driver [[[$best findITerm CLK] getNet] getFirstOutput]
+    set leaf_buffer [$leaf_driver getInst]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    $iterm connect $feed
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $pin] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkbuf_macro_$serial -net_name clknet_macro_$serial
+    incr serial
+    puts [format "%s beside %s, %.1f um from %s" $pin [$leaf_buffer getName] \
+        [expr {$best_distance / double($dbu)}] [$best getName]]
 }
+detailed_placement
 
 # port budgets follow the tree
 set ::clock_tree_built 1

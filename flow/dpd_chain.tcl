@@ -36,6 +36,7 @@ set pin_groups {
 set supply_pins {VDD VSS}
 set grid_top_layer M6
 set strap_pitch 5.4
+set m6_offset 0.513
 
 # scan chains as clock and port index
 set scan_chains {{dpd_clk 0} {dpd_clk 1}}
@@ -52,7 +53,8 @@ set setup_margin 0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_skew 25
-set hold_margin 10
+set clock_pins_on_leaves {fake*}
+set hold_margin 20
 
 # the saturating accumulate will add up to 180 ps to the entry update loop, so
 # the flow holds that loop to 200 ps of setup slack from the clock tree on.

@@ -4,6 +4,9 @@ load_design scan_swap
 set_routing_layers -signal $routing_layers -clock $routing_layers
 set_dont_use $::env(DONT_USE)
 
+# inputs reach their logic through a buffer of their own
+buffer_ports -inputs
+
 # port registers in a band along the pin edge
 if {$role eq "partition"} {
     set block [ord::get_db_block]
