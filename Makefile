@@ -147,6 +147,15 @@ route-$(1): $(BUILD)/$(1)/final.gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call stream_rules,$(level))))
 
+# layout pictures for the documents, drawn with KLayout's Python modules
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+define picture_rules
+.PHONY: picture-$(1)
+picture-$(1): $(BUILD)/$(1)/final.odb
+	$(KLAYOUT_PYTHON) flow/picture.py doc/layout_$(1).png $(BUILD)/$(1)/final.def $(CELL_LEFS) $$(LEFS_$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
+
 # partition views for the top, one session a corner
 CORNERS := SS TT FF
 $(BUILD)/dpd_chain/abstract.sum: $(BUILD)/dpd_chain/final.odb flow/abstract.tcl flow/common.tcl flow/dpd_chain.tcl \
@@ -365,3 +374,37 @@ check-floorplan-fails:
 	if $(MAKE) --no-print-directory check-floorplan-huila_dpd FLOORPLAN_DEF_huila_dpd=$$dir/layout.def CHECKS_DIR=$$dir; then \
 		echo "FAIL floorplan-fails: wide_channel passed"; exit 1; fi; \
 	echo "PASS floorplan-fails: wide_channel rejected"
+
+# parasitics of a routed level, extracted here when the flow writes none
+$(CHECKS_DIR)/parasitics/%.spef: $(BUILD)/%/final.def checks/extract.tcl
+	@mkdir -p $(@D)
+	@LEFS="$(LEFS_$*)" DEF=$< SPEF=$@ timeout 1200 $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) checks/extract.tcl > $(@D)/$*.log 2>&1 \
+		|| { rm -f $@; echo "FAIL parasitics_$*: extraction failed, see $(@D)/$*.log"; exit 1; }
+level_spef = $(if $(filter %/final.v,$(call layout_netlist,$(1))),$(CHECKS_DIR)/parasitics/$(1).spef)
+
+# idle standard-cell power against full load, both from the top testbench on the netlists of both levels
+STA ?= sta
+IDLE_LIMIT_PCT := 15
+POWER_LOAD_CYCLES := 1000
+POWER_PERIOD_NS := 0.941176
+POWER_LIBS := $(call cell_libs,TT) $(SRAM_LIBS)
+POWER_BENCH := rtl/dpd_pkg.sv $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/huila_dpd.json"))["bench"]["files"]))') tb/huila_dpd_power_tb.sv
+POWER_SPEFS = $(if $(call level_spef,huila_dpd),=$(call level_spef,huila_dpd)) \
+	$(if $(call level_spef,dpd_chain),$(foreach chain,0 1 2 3 4 5 6 7,u_chain$(chain)=$(call level_spef,dpd_chain)))
+POWER_LABEL = $(call layout_netlist,dpd_chain) and $(call layout_netlist,huila_dpd) at TT, \
+	$(if $(strip $(POWER_SPEFS)),parasitics of $(sort $(notdir $(basename $(POWER_SPEFS)))),no parasitics)
+
+.PHONY: check-idle_power
+check-idle_power: $(call level_spef,dpd_chain) $(call level_spef,huila_dpd)
+	@dir=$(CHECKS_DIR)/power; mkdir -p $$dir; \
+	cp $(call layout_netlist,dpd_chain) $$dir/block.v && cp $(call layout_netlist,huila_dpd) $$dir/top.v \
+		|| { echo "FAIL idle_power: no layout netlist"; exit 1; }; \
+	$(PYTHON) checks/cell_models.py $(foreach lib,$(CELL_MODEL_LIBS),--lib $(lib)) --netlist $$dir/block.v --netlist $$dir/top.v \
+		--own ICGx1_ASAP7_75t_R --physical 'TAPCELL*' --physical 'FILLER*' --physical 'DECAP*' --output $$dir/cells.v; \
+	$(PYTHON) checks/idle_power.py --simulate "$(call netlist_command,huila_dpd_power_tb)" \
+		--sta "timeout 3600 $(STA) -no_init -exit -threads 2" \
+		--files $$dir/cells.v $(CELL_MODEL_ICG) $(SRAM_MODELS) $$dir/block.v $$dir/top.v $(POWER_BENCH) \
+		--lib $(POWER_LIBS) --netlist $$dir/block.v $$dir/top.v --spef $(POWER_SPEFS) \
+		--top huila_dpd --sdc constraints/huila_dpd.func.sdc --scope huila_dpd_power_tb/bench/dut \
+		--period-ns $(POWER_PERIOD_NS) --load-cycles $(POWER_LOAD_CYCLES) --limit $(IDLE_LIMIT_PCT) \
+		--label "$(POWER_LABEL)" --work $$dir
