@@ -111,7 +111,7 @@ module huila_dpd_tb;
   bit checking;
   event cycle_done;
 
-  // random numbers, own generator so that every simulator sees the same stimulus
+  // own generator, so that both simulators see the same stimulus
   int unsigned rng_state;
 
   function automatic int unsigned rand32();
@@ -179,7 +179,6 @@ module huila_dpd_tb;
   int first_dout_cycle[8];
   int out_count[8];
   bit counting;
-  int ready_low_cycles;
   int compared_cycles;
   int compared_samples;
   bit measure_loop;
@@ -212,7 +211,7 @@ module huila_dpd_tb;
     end
   end
 
-  // hresetn, driven away from hclk edges; the slave idles with OKAY, also in reset
+  // hresetn and the idle bus
   initial begin
     int low_cycles;
     low_cycles = 0;
@@ -247,7 +246,7 @@ module huila_dpd_tb;
     return int'(value);
   endfunction
 
-  // no enable term of the chain's clock is set, so a running clock stops after this cycle
+  // no enable term set: a running clock stops after this cycle
   function automatic bit clock_stops(int c);
     return model.chain[c].rst_q && model.chain[c].hold == 0 && !model.chain[c].tdd_q && !model.chain[c].req_q
            && !model.chain[c].switch_q && !model.chain[c].busy && !model.chain[c].capture_active
@@ -315,7 +314,7 @@ module huila_dpd_tb;
       dout_hist_q[n][slot] = $signed(expected.dout_q[16 * n +: 16]);
     end
 
-    // samples; modes 4 and 5 offer one sample in the last clocked or first stopped cycle
+    // samples, or one sample in the last clocked (4) or first stopped (5) cycle
     for (int n = 0; n < 8; n++) begin
       if (tx_mode[n] == 4 || tx_mode[n] == 5) begin
         valid = tx_mode[n] == 4 ? model.chain_out[n].clock_on && clock_stops(n)
@@ -341,7 +340,7 @@ module huila_dpd_tb;
       tdd_tx_on[n] = tdd[n];
     end
 
-    // feedback streams; invalid cycles carry noise that the router must drop
+    // feedback, with noise on invalid cycles
     for (int s = 0; s < 2; s++) begin
       valid = 0;
       i = int'($signed(14'(rand32())));
@@ -410,8 +409,6 @@ module huila_dpd_tb;
       if (counting && dout_valid[c] === 1'b1)
         out_count[c]++;
     end
-    if (beam_ready !== 1'b1 && checking)
-      ready_low_cycles++;
 
     pins.dpd_rst_n = dpd_rst_n;
     pins.din_valid = din_valid;
@@ -597,8 +594,8 @@ module huila_dpd_tb;
     end
   endtask
 
-  // Every bus job runs in the one server process below, so that the master
-  // and its checks are built once however many tests call them.
+  // Every bus job runs in the one server process below. The tasks that tests call
+  // only queue a job, because Verilator inlines every task at each call site.
   class bus_job;
     beat_t beats[$];
     response_t responses[$];
@@ -624,7 +621,7 @@ module huila_dpd_tb;
       @(bus_finished);
   endtask
 
-  // responses against the address decode, OKAY accesses through the model, reads compared
+  // responses, model update and read data
   task automatic check_job(bus_job job);
     int ids[$];
     bit [31:0] expected;
@@ -691,12 +688,7 @@ module huila_dpd_tb;
     bus_read(address, data);
   endtask
 
-  // beats with no expectation, for resets and polling
-  task automatic bus_raw(bus_job job);
-    job.checked = 0;
-    bus_submit(job);
-  endtask
-
+  // single access with no expectation, for resets and polling
   task automatic bus_try(bit write, bit [31:0] address, bit [31:0] data, output response_t response);
     bus_job job;
     job = new(0, 0);
@@ -803,13 +795,6 @@ module huila_dpd_tb;
     tx_density[c] = density;
     tx_amp_low[c] = amp_low;
     tx_amp_high[c] = amp_high;
-  endtask
-
-  task automatic quiet_all();
-    for (int c = 0; c < 8; c++) begin
-      tx_mode[c] = 0;
-      tdd[c] = 0;
-    end
   endtask
 
   // observation path of stream s: gain, phase in degrees, compression, delay from the pin
@@ -1204,8 +1189,7 @@ module huila_dpd_tb;
     check_set(4, 40, 1);
     check_status(4);
 
-    // every chain: write-backs with odd and even weights, then a host write to the
-    // upper bracketing set, after which the next switch writes nothing back
+    // write-backs and bracketing host writes on every chain
     for (int c = 0; c < 8; c++)
       if (c != 4)
         load_sets(c, 40, 2);
@@ -1350,9 +1334,8 @@ module huila_dpd_tb;
     wait_cycles(20);
     check_top_status();
 
-    // captures on every chain through the bridge, on constant streams so that the
-    // model's later start sees the same pairs; chains 1 and 6 get feedback, the
-    // others zero data; a read of the capture memory waits for the capture to end
+    // Captures on every chain. The streams are constant because the model starts its
+    // capture some cycles after the partition, when the bus answer has arrived.
     route(0, 1, 1.0, 0.0);
     route(1, 6, 1.0, 0.0);
     observer(0, 2, 1, 12, 0.9, 20.0, 0.0);
@@ -1399,7 +1382,7 @@ module huila_dpd_tb;
     bus_submit(job);
   endtask
 
-  // dpd_rst_n alone, in mid-traffic, with transfers offered in every cycle around its end
+  // dpd_rst_n alone
   task automatic test_reset();
     bit [31:0] data;
     response_t response;
@@ -1467,7 +1450,7 @@ module huila_dpd_tb;
     check_set(1, 1, 1);
   endtask
 
-  // hresetn alone and both resets together, at minimum length, during and after accesses
+  // hresetn alone and both resets together
   task automatic test_reset_bus();
     bus_job job;
     bit [31:0] data;
@@ -1527,7 +1510,7 @@ module huila_dpd_tb;
       chain_check(5, 12'h000);
     end
 
-    // dpd_rst_n in each cycle of a chain write; the register returns to reset, nothing is replayed
+    // dpd_rst_n in each cycle of a chain write
     for (int offset = 0; offset < 10; offset++) begin
       job = new(0, 0);
       job.beats.push_back(make_beat(1, chain_address(5, 12'h000), {24'b0, 4'(offset + 2), 3'b0, 1'b1}));
@@ -1545,7 +1528,7 @@ module huila_dpd_tb;
       chain_check(5, 12'h000);
     end
 
-    // a capture start as the last access before a reset must not run again after it
+    // no replay of a capture start after a reset
     for (int parity = 0; parity < 4; parity++) begin
       if (parity % 2)
         bus_check(top_address(TOP_FB_ROUTE));
@@ -1562,7 +1545,7 @@ module huila_dpd_tb;
       chain_check(4, 12'h002);
     end
 
-    // minimum hresetn while a set store write waits behind a beam switch with write-back
+    // minimum hresetn while a set store write waits behind a switch
     beam(2, 8, 1);
     wait_switches();
     beam(2, 5, 1);
@@ -1598,7 +1581,7 @@ module huila_dpd_tb;
     check_set(2, 1, 1);
   endtask
 
-  // R4: observation path rotated by 120 degrees, undone by the router's complex gain
+  // rotated observation path
   task automatic test_loop();
     real first;
     real last;
@@ -1637,7 +1620,7 @@ module huila_dpd_tb;
     check_wtable(3);
     check_wtable(6);
 
-    // both streams on chain 3: stream 0 feeds it, stream 1 is dropped and chain 6 gets nothing
+    // both streams on chain 3
     route(1, 3, 1.0, 120.0);
     observer(1, 1, 6, 53, 1.3, 0.0, 0.0);
     slot_start(8'h48, 16, 2, 100, 9000, 20000);
@@ -1647,7 +1630,7 @@ module huila_dpd_tb;
     check_wtable(3);
     check_wtable(6);
 
-    // full-scale samples and an inverted loop at MU = 0 drive the updates into saturation
+    // saturated updates at full scale
     for (int c = 0; c < 8; c += 2) begin
       configure_chain(c, 32'h01, 10);
       configure_chain(c + 1, 32'h01, 12);
@@ -1666,7 +1649,7 @@ module huila_dpd_tb;
     fb_mode[1] = 0;
   endtask
 
-  // loop error at the chain: input sample against the feedback with the path's phase taken out
+  // loop error with the path's phase taken out
   always @(cycle_done) begin
     int slot;
     int source;
@@ -1696,7 +1679,7 @@ module huila_dpd_tb;
       end
   end
 
-  // R7 and R5: TDD leads of 16 and 40 cycles at D = 0 and 250, with gaps in the samples
+  // TDD leads of 16 and 40 cycles at D = 0 and 250
   task automatic test_tdd();
     int leads[4] = '{16, 40, 16, 40};
     int delays[4] = '{0, 0, 250, 250};
@@ -1741,8 +1724,7 @@ module huila_dpd_tb;
     for (int n = 0; n < 4; n++)
       check_wtable(n);
 
-    // samples and feedback offered while a chain is stopped are lost until a beam
-    // switch opens its clock, and the samples then keep it running
+    // samples offered to a stopped chain, woken by a switch
     load_sets(7, 0, 2);
     configure_chain(7, 32'h41, 0);
     route(0, 7, 1.0, 0.0);
@@ -1768,8 +1750,8 @@ module huila_dpd_tb;
     check_top_status();
   endtask
 
-  // R7: samples offered in the last clocked cycle of a drain wait in the spine register
-  // for the next wake, those in the first stopped cycle are lost
+  // A sample offered in the last clocked cycle of a drain waits in the spine register
+  // for the next wake, and one offered in the first stopped cycle is lost.
   task automatic test_drain();
     int delays[8] = '{0, 250, 100, 224, 5, 250, 31, 200};
 
@@ -1859,7 +1841,6 @@ module huila_dpd_tb;
     ahb_id = 0;
     ahb_errors_seen = 0;
     bus_active = 0;
-    ready_low_cycles = 0;
     compared_cycles = 0;
     compared_samples = 0;
     dpd_reset_hold = 0;
