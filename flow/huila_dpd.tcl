@@ -26,6 +26,7 @@ set pin_layers_horizontal {M4 M6}
 set supply_pins {VDD VSS}
 set grid_top_layer M9
 set strap_pitch 5.4
+set m6_offset 0.2
 set mesh_m7_pitch 10.8
 set mesh_pitch 40.0
 
@@ -43,6 +44,9 @@ set setup_margin 0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_skew 25
+# partitions keep their clock pins on the tree, which balances the top's
+# registers to the insertion delay in their views
+set clock_pins_on_leaves {}
 set hold_margin 10
 
 # routing and fill
