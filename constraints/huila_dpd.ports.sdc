@@ -53,7 +53,7 @@ budget_out $bus 1100 {hreadyout hresp hrdata[*]}
 # scan, the last chain on hclk
 # scan paths cross a partition at the far end of the spine, so the pins keep a fifth of the period.
 set scan_share 0.2
-set scan_inputs scan_en
+set scan_inputs {}
 set scan_outputs {}
 for {set chain 0} {$chain < 17} {incr chain} {
     lappend scan_inputs "scan_in\[$chain\]"
@@ -63,3 +63,9 @@ budget_in $sample [expr {$scan_share * $dpd_period}] $scan_inputs
 budget_out $sample [expr {$scan_share * $dpd_period}] $scan_outputs
 budget_in $bus [expr {$scan_share * $bus_period}] {scan_in[17]}
 budget_out $bus [expr {$scan_share * $bus_period}] {scan_out[17]}
+
+# scan_en holds still in functional operation. It keeps a small share, because
+# its path into the hclk registers falls under the bridge's one-period bound,
+# which counts from the dpd_clk registers' mean arrival.
+set enable_share 0.04
+budget_in $sample [expr {$enable_share * $dpd_period}] scan_en
