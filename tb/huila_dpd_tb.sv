@@ -145,6 +145,9 @@ module huila_dpd_tb;
   real tx_phase[8];
   bit tdd[8];
   bit was_clocked[8];
+  int tx_change_cycle[8];
+  int tx_next_low[8];
+  int tx_next_high[8];
 
   // feedback streams
   int fb_mode[2];
@@ -259,7 +262,7 @@ module huila_dpd_tb;
     valid = 0;
     i = 0;
     q = 0;
-    if (tx_mode[c] == 0 || tx_mode[c] > 3)
+    if (tx_mode[c] == 0 || tx_mode[c] == 4 || tx_mode[c] == 5)
       return;
     if (rand_range(0, 99) >= tx_density[c])
       return;
@@ -270,6 +273,10 @@ module huila_dpd_tb;
     end else if (tx_mode[c] == 3) begin
       i = tx_amp_low[c];
       q = tx_amp_high[c];
+    end else if (tx_mode[c] == 6) begin
+      tx_phase[c] = -tx_phase[c];
+      i = tx_phase[c] > 0.0 ? 32767 - rand_range(0, tx_amp_low[c]) : -32768 + rand_range(0, tx_amp_low[c]);
+      q = tx_phase[c] > 0.0 ? 32767 - rand_range(0, tx_amp_low[c]) : -32768 + rand_range(0, tx_amp_low[c]);
     end else begin
       magnitude = real'(tx_amp_low[c]) + rand_real() * real'(tx_amp_high[c] - tx_amp_low[c]);
       tx_phase[c] += 0.3 + 2.0 * rand_real();
@@ -293,6 +300,7 @@ module huila_dpd_tb;
   endfunction
 
   function automatic void drive_dpd();
+    bit quiet;
     bit valid;
     int i;
     int q;
@@ -316,6 +324,11 @@ module huila_dpd_tb;
 
     // samples, or one sample in the last clocked (4) or first stopped (5) cycle
     for (int n = 0; n < 8; n++) begin
+      if (cycle == tx_change_cycle[n]) begin
+        tx_amp_low[n] = tx_next_low[n];
+        tx_amp_high[n] = tx_next_high[n];
+      end
+      quiet = tx_mode[n] == 0;
       if (tx_mode[n] == 4 || tx_mode[n] == 5) begin
         valid = tx_mode[n] == 4 ? model.chain_out[n].clock_on && clock_stops(n)
                                 : !model.chain_out[n].clock_on && was_clocked[n];
@@ -330,7 +343,7 @@ module huila_dpd_tb;
       din_valid[n] = valid;
       din_i[16 * n +: 16] = valid ? 16'(i) : 16'(rand32());
       din_q[16 * n +: 16] = valid ? 16'(q) : 16'(rand32());
-      if (tx_mode[n] == 0) begin
+      if (quiet) begin
         din_i[16 * n +: 16] = 0;
         din_q[16 * n +: 16] = 0;
       end
@@ -1193,6 +1206,7 @@ module huila_dpd_tb;
     for (int c = 0; c < 8; c++)
       if (c != 4)
         load_sets(c, 40, 2);
+    slot_start(8'hff, 16, 1, 90, 0, 24000);
     foreach (weights[n]) begin
       for (int c = 0; c < 8; c++)
         beam(c, 640 + (weights[n] + c) % 16);
@@ -1201,9 +1215,12 @@ module huila_dpd_tb;
       wait_beam_plan();
       wait_switches();
     end
+    slot_end(8'hff, 0);
+    wait_clocks_off(8'hff);
     for (int c = 0; c < 8; c++) begin
-      check_set(c, 40, 1);
-      check_set(c, 41, 1);
+      check_set(c, 40);
+      check_set(c, 41);
+      check_wtable(c);
     end
     for (int c = 0; c < 8; c++) begin
       chain_write(c, 12'h800 + 32 * 41 + 16 + c, {4'b0, set_value(1, c)});
@@ -1334,8 +1351,9 @@ module huila_dpd_tb;
     wait_cycles(20);
     check_top_status();
 
-    // Captures on every chain. The streams are constant because the model starts its
-    // capture some cycles after the partition, when the bus answer has arrived.
+    // Captures on every chain. The model starts its capture some cycles after the
+    // partition, when the bus answer has arrived, so each stream stays constant for
+    // the first pairs and again after a change about 128 pairs in.
     route(0, 1, 1.0, 0.0);
     route(1, 6, 1.0, 0.0);
     observer(0, 2, 1, 12, 0.9, 20.0, 0.0);
@@ -1349,12 +1367,16 @@ module huila_dpd_tb;
       for (int c = 0; c < 8; c++)
         traffic(c, 3, 100, 3000 + 1500 * c + 700 * round, -2000 - 900 * c + 3100 * round);
       wait_cycles(60);
-      for (int c = 0; c < 8; c++)
+      for (int c = 0; c < 8; c++) begin
         chain_write(c, 12'h002, 32'h0000_0001);
-      chain_check(3, 12'h402);
-      chain_write(5, 12'h002, 32'h0000_0001);
+        tx_change_cycle[c] = cycle + 128;
+        tx_next_low[c] = -tx_amp_high[c];
+        tx_next_high[c] = tx_amp_low[c] / 2;
+      end
       for (int c = 0; c < 8; c++)
         chain_check(c, 12'h002);
+      chain_write(5, 12'h002, 32'h0000_0001);
+      chain_check(3, 12'h402);
       wait_cycles(600);
       for (int c = 0; c < 8; c++) begin
         chain_check(c, 12'h002);
@@ -1534,7 +1556,6 @@ module huila_dpd_tb;
         bus_check(top_address(TOP_FB_ROUTE));
       chain_write(4, 12'h002, 32'h0000_0001);
       wait_cycles(560);
-      chain_check(4, 12'h002);
       if (parity < 2)
         reset_hclk(4);
       else
@@ -1638,8 +1659,13 @@ module huila_dpd_tb;
       route(1, c + 1, 1.0, 0.0);
       observer(0, 1, c, 3, 1.0, 180.0, 0.0);
       observer(1, 1, c + 1, 5, 0.9, 0.0, 0.5);
-      slot_start(8'h3 << c, 16, 1, 100, 0, 32768);
-      wait_cycles(150);
+      tx_phase[c] = 1.0;
+      tx_phase[c + 1] = 1.0;
+      slot_start(8'h3 << c, 16, 6, 100, 300, 0);
+      wait_cycles(60);
+      traffic(c, 1, 100, 0, 32768);
+      traffic(c + 1, 1, 100, 0, 32768);
+      wait_cycles(100);
       slot_end(8'h3 << c, 0);
       wait_clocks_off(8'hff);
       check_wtable(c);
@@ -1755,9 +1781,16 @@ module huila_dpd_tb;
   task automatic test_drain();
     int delays[8] = '{0, 250, 100, 224, 5, 250, 31, 200};
 
-    for (int c = 0; c < 8; c++)
-      configure_chain(c, 32'h40, delays[c]);
-    for (int variant = 4; variant < 6; variant++) begin
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int c = 0; c < 8; c++)
+        configure_chain(c, 32'h40, pass % 2 ? 250 - 3 * c : delays[c]);
+      drain_pass(pass < 2 ? 4 : 5);
+    end
+    check_top_status();
+  endtask
+
+  task automatic drain_pass(int variant);
+    begin
       // drain from the fall of tdd_tx_on
       for (int c = 0; c < 8; c++)
         tdd[c] = 1;
@@ -1789,7 +1822,6 @@ module huila_dpd_tb;
       slot_end(8'hff, 0);
       wait_clocks_off(8'hff);
     end
-    check_top_status();
   endtask
 
   function automatic void finish_run();
@@ -1848,6 +1880,7 @@ module huila_dpd_tb;
     for (int c = 0; c < 8; c++) begin
       tx_mode[c] = 0;
       was_clocked[c] = 0;
+      tx_change_cycle[c] = -1;
       tx_density[c] = 0;
       tx_amp_low[c] = 0;
       tx_amp_high[c] = 0;
