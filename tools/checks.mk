@@ -8,5 +8,5 @@ simulate = timeout $(4) $(SIMULATE) --threads $(CHECK_THREADS) --top $(1) $(2) >
 # netlist run with cell models and no timing: $(call simulate_netlist,TOP,FILES,LOG,SECONDS)
 simulate_netlist = timeout $(4) $(SIMULATE) --threads $(CHECK_THREADS) -nospecify --top $(1) $(2) > $(3) 2>&1
 
-# bench run that dumps every signal under the design: $(call simulate_dump,TOP,FILES,PLUSARGS,VCD,LOG,SECONDS)
-simulate_dump = timeout $(6) $(SIMULATE) --threads $(CHECK_THREADS) --top $(1) $(2) $(3) -vcd $(4) > $(5) 2>&1
+# netlist run of a bench, with its files and plusargs to follow: $(call netlist_command,TOP)
+netlist_command = $(SIMULATE) --threads $(CHECK_THREADS) -nospecify --top $(1)
