@@ -408,3 +408,19 @@ check-idle_power: $(call level_spef,dpd_chain) $(call level_spef,huila_dpd)
 		--top huila_dpd --sdc constraints/huila_dpd.func.sdc --scope huila_dpd_power_tb/bench/dut \
 		--period-ns $(POWER_PERIOD_NS) --load-cycles $(POWER_LOAD_CYCLES) --limit $(IDLE_LIMIT_PCT) \
 		--label "$(POWER_LABEL)" --work $$dir
+
+# static drop of the partition and the top together, per rail, from their sign-off reports
+IR_LIMIT_PCT := 3
+IR_REPORT_dpd_chain ?= $(BUILD)/signoff/dpd_chain/report.json
+IR_REPORT_huila_dpd ?= $(BUILD)/signoff/huila_dpd/report.json
+
+.PHONY: check-ir_split check-ir_split-fails
+check-ir_split:
+	@$(PYTHON) checks/ir_split.py --partition $(IR_REPORT_dpd_chain) --top $(IR_REPORT_huila_dpd) --limit $(IR_LIMIT_PCT)
+
+# reports whose drops add up to 3.2% on VDD must fail it
+check-ir_split-fails:
+	@if $(MAKE) --no-print-directory check-ir_split IR_REPORT_dpd_chain=tests/cases/ir_over_budget_partition.json \
+		IR_REPORT_huila_dpd=tests/cases/ir_over_budget_top.json; then \
+		echo "FAIL ir_split-fails: ir_over_budget passed"; exit 1; fi; \
+	echo "PASS ir_split-fails: ir_over_budget rejected"
