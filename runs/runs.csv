@@ -1,0 +1,9 @@
+run,level,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area,note
+p01,dpd_chain,detail_route,3.5,0.0,10.8,0,982 pins,52.4% of core,router found no access to 982 macro pins off their M4 tracks (dpd_chain_pin_access)
+p02,dpd_chain,detail_route,3.5,0.0,10.8,0,312,52.4% of core,312 violations left at the register file's pins (dpd_chain_pin_access)
+p03,dpd_chain,final,15.0,0.0,11.4,0,0,52.4% of core,register file LEF copy and macros on the 48 nm pitch; entry loop 193.1 ps
+p04,dpd_chain,signoff,25.2,0.0,3.3,0,0,5644.7 um2 cells,sign-off s01: clock slew 89.5 ps at TT and five unbuffered inputs (dpd_chain_signoff_s01)
+p05,dpd_chain,final,15.6,0.0,18.3,0,0,52.3% of core,SRAM clock buffers and input buffers; hold repaired to 20 ps; entry loop 216.9 ps
+p06,dpd_chain,signoff,21.7,0.0,17.9,0,0,5617.7 um2 cells,sign-off s02: every layout and timing check passes; clock slew 27.6 ps; port skew 9.6 ps
+t01,huila_dpd,cts,-66.2,-6231.2,10.2,-,-,85.0% of core,scan_en into the hclk registers under the bridge bound (huila_dpd_scan_enable)
+t02,huila_dpd,final,13.0,0.0,5.6,0,0,85.3% of core,scan_en budget 4% of the period; grid without PDN-0110
