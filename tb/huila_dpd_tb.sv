@@ -1135,12 +1135,21 @@ module huila_dpd_tb;
     check_status(0);
     check_status(1);
 
-    // TOP_STATUS in the middle of a switch with write-back, chain 1 clocked and idle
+    // TOP_STATUS and STATUS in the middle of a switch with write-back
     tdd[1] = 1;
     beam(0, 6, 1);
     wait_beam_plan();
     wait_cycles(8);
-    bus_check(top_address(TOP_STATUS));
+    bus_read(top_address(TOP_STATUS), data);
+    if (data[9:8] != 2'b01 || data[1:0] != 2'b11)
+      fail($sformatf("TOP_STATUS 0x%04h not read during the switch", data[15:0]));
+    wait_switches();
+    beam(0, 9, 1);
+    wait_beam_plan();
+    wait_cycles(8);
+    bus_read(chain_address(0, 12'h003), data);
+    if (!data[1])
+      fail("STATUS read after the switch had ended");
     wait_switches();
     tdd[1] = 0;
     check_wtable(0);
