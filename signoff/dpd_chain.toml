@@ -102,3 +102,8 @@ sources.VSS = [
     ["M6", 11.64, 125.793], ["M6", 22.44, 125.793], ["M6", 33.24, 125.793], ["M6", 44.04, 125.793], ["M6", 54.84, 125.793], ["M6", 65.64, 125.793], ["M6", 76.44, 125.793], ["M6", 87.24, 125.793], ["M6", 98.04, 125.793], ["M6", 108.84, 125.793], ["M6", 119.64, 125.793], ["M6", 130.44, 125.793], ["M6", 141.24, 125.793],
     ["M6", 11.64, 131.193], ["M6", 22.44, 131.193], ["M6", 33.24, 131.193], ["M6", 44.04, 131.193], ["M6", 54.84, 131.193], ["M6", 65.64, 131.193], ["M6", 76.44, 131.193], ["M6", 87.24, 131.193], ["M6", 98.04, 131.193], ["M6", 108.84, 131.193], ["M6", 119.64, 131.193], ["M6", 130.44, 131.193], ["M6", 141.24, 131.193],
 ]
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest writable field is a 28-bit table entry, so the top four data bits of the register bus are never read"
