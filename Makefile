@@ -391,13 +391,15 @@ POWER_LIBS := $(call cell_libs,TT) $(SRAM_LIBS)
 POWER_BENCH := rtl/dpd_pkg.sv $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/huila_dpd.json"))["bench"]["files"]))') tb/huila_dpd_power_tb.sv
 POWER_SPEFS = $(if $(call level_spef,huila_dpd),=$(call level_spef,huila_dpd)) \
 	$(if $(call level_spef,dpd_chain),$(foreach chain,0 1 2 3 4 5 6 7,u_chain$(chain)=$(call level_spef,dpd_chain)))
-POWER_LABEL = $(call layout_netlist,dpd_chain) and $(call layout_netlist,huila_dpd) at TT, \
+POWER_BLOCK_NETLIST ?= $(call layout_netlist,dpd_chain)
+POWER_TOP_NETLIST ?= $(call layout_netlist,huila_dpd)
+POWER_LABEL = $(POWER_BLOCK_NETLIST) and $(POWER_TOP_NETLIST) at TT, \
 	$(if $(strip $(POWER_SPEFS)),parasitics of $(sort $(notdir $(basename $(POWER_SPEFS)))),no parasitics)
 
-.PHONY: check-idle_power
+.PHONY: check-idle_power check-idle_power-fails
 check-idle_power: $(call level_spef,dpd_chain) $(call level_spef,huila_dpd)
 	@dir=$(CHECKS_DIR)/power; mkdir -p $$dir; \
-	cp $(call layout_netlist,dpd_chain) $$dir/block.v && cp $(call layout_netlist,huila_dpd) $$dir/top.v \
+	cp $(POWER_BLOCK_NETLIST) $$dir/block.v && cp $(POWER_TOP_NETLIST) $$dir/top.v \
 		|| { echo "FAIL idle_power: no layout netlist"; exit 1; }; \
 	$(PYTHON) checks/cell_models.py $(foreach lib,$(CELL_MODEL_LIBS),--lib $(lib)) --netlist $$dir/block.v --netlist $$dir/top.v \
 		--own ICGx1_ASAP7_75t_R --physical 'TAPCELL*' --physical 'FILLER*' --physical 'DECAP*' --output $$dir/cells.v; \
@@ -408,6 +410,15 @@ check-idle_power: $(call level_spef,dpd_chain) $(call level_spef,huila_dpd)
 		--top huila_dpd --sdc constraints/huila_dpd.func.sdc --scope huila_dpd_power_tb/bench/dut \
 		--period-ns $(POWER_PERIOD_NS) --load-cycles $(POWER_LOAD_CYCLES) --limit $(IDLE_LIMIT_PCT) \
 		--label "$(POWER_LABEL)" --work $$dir
+
+# a partition whose root clock gate never closes must fail it
+check-idle_power-fails:
+	@dir=$(CHECKS_DIR)/cases/gate_always_on; mkdir -p $$dir; \
+	sed -f tests/cases/gate_always_on.sed $(call layout_netlist,dpd_chain) > $$dir/block.v; \
+	cmp -s $(call layout_netlist,dpd_chain) $$dir/block.v && { echo "FAIL idle_power-fails: the case changed nothing"; exit 1; }; \
+	if $(MAKE) --no-print-directory check-idle_power POWER_BLOCK_NETLIST=$$dir/block.v POWER_LOAD_CYCLES=300 CHECKS_DIR=$$dir; then \
+		echo "FAIL idle_power-fails: gate_always_on passed"; exit 1; fi; \
+	echo "PASS idle_power-fails: gate_always_on rejected"
 
 # static drop of the partition and the top together, per rail, from their sign-off reports
 IR_LIMIT_PCT := 3
