@@ -435,3 +435,33 @@ check-ir_split-fails:
 		IR_REPORT_huila_dpd=tests/cases/ir_over_budget_top.json; then \
 		echo "FAIL ir_split-fails: ir_over_budget passed"; exit 1; fi; \
 	echo "PASS ir_split-fails: ir_over_budget rejected"
+
+# flat timing of the routed top with every partition copy, and the clock at the partitions' port registers
+FLAT_NETLIST_dpd_chain ?= $(BUILD)/dpd_chain/final.v
+FLAT_NETLIST_huila_dpd ?= $(BUILD)/huila_dpd/final.v
+FLAT_SPEF_dpd_chain ?= $(if $(wildcard $(BUILD)/dpd_chain/final.def),$(CHECKS_DIR)/parasitics/dpd_chain.spef)
+FLAT_SPEF_huila_dpd ?= $(if $(wildcard $(BUILD)/huila_dpd/final.def),$(CHECKS_DIR)/parasitics/huila_dpd.spef)
+FLAT_FUNC_SDC ?= constraints/huila_dpd.func.sdc
+FLAT_SESSIONS ?=
+PORT_SKEW_LIMIT_PS := 30
+
+.PHONY: check-flat_timing check-flat_timing-fails
+check-flat_timing: $(FLAT_SPEF_dpd_chain) $(FLAT_SPEF_huila_dpd)
+	@dir=$(CHECKS_DIR)/flat; mkdir -p $$dir; \
+	cp $(FLAT_NETLIST_dpd_chain) $$dir/block.v && cp $(FLAT_NETLIST_huila_dpd) $$dir/top.v \
+		|| { echo "FAIL flat_timing: no routed netlist of both levels"; exit 1; }; \
+	$(PYTHON) checks/port_registers.py --netlist $$dir/block.v --output $$dir/port_registers.txt; \
+	$(PYTHON) checks/flat_timing.py --sta "$(STA) -no_init -exit -threads 2" --netlist $$dir/block.v $$dir/top.v \
+		--spef $(if $(FLAT_SPEF_huila_dpd),=$(FLAT_SPEF_huila_dpd)) $(if $(FLAT_SPEF_dpd_chain),$(foreach chain,0 1 2 3 4 5 6 7,u_chain$(chain)=$(FLAT_SPEF_dpd_chain))) \
+		--slow-libs "$(call cell_libs,SS) $(SRAM_LIBS)" --fast-libs "$(call cell_libs,FF) $(SRAM_LIBS)" \
+		--func-sdc $(FLAT_FUNC_SDC) --shift-sdc constraints/huila_dpd.shift.sdc --top huila_dpd --block dpd_chain \
+		--port-registers $$dir/port_registers.txt --skew-limit-ps $(PORT_SKEW_LIMIT_PS) $(if $(FLAT_SESSIONS),--sessions $(FLAT_SESSIONS)) \
+		--label "$(FLAT_NETLIST_dpd_chain) and $(FLAT_NETLIST_huila_dpd), $(if $(FLAT_SPEF_huila_dpd),,no top parasitics, )$(if $(FLAT_SPEF_dpd_chain),,no partition parasitics, )5% OCV" \
+		--work $$dir
+
+# two nanoseconds of clock uncertainty must fail it
+check-flat_timing-fails:
+	@if $(MAKE) --no-print-directory check-flat_timing FLAT_FUNC_SDC=tests/cases/flat_uncertainty.sdc FLAT_SESSIONS=func:SS \
+		CHECKS_DIR=$(CHECKS_DIR)/cases/flat_uncertainty; then \
+		echo "FAIL flat_timing-fails: flat_uncertainty passed"; exit 1; fi; \
+	echo "PASS flat_timing-fails: flat_uncertainty rejected"

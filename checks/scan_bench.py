@@ -34,15 +34,19 @@ class Netlist:
                 self.output_bits.update(name if bit is None else f"{name}[{bit}]" for bit in bits)
         self.loads = {}
         self.outputs = {}
+        self.cells = {}
+        self.pins = {}
         body = text.split(";", 1)[1]
         for cell, inst, pins in INSTANCE.findall(body):
             if cell in ("input", "output", "wire", "assign", "module"):
                 continue
             inst = net_name(inst)
+            self.cells[inst] = cell
             for pin, net in CONNECTION.findall(pins):
                 nets = [net_name(part) for part in net.strip("{}").split(",")] if net.startswith("{") else [net_name(net)]
                 for index, bit in enumerate(nets):
                     name = pin if len(nets) == 1 else f"{pin}[{len(nets) - 1 - index}]"
+                    self.pins[(inst, name)] = bit
                     if pin in OUTPUT_PINS or (cell == "dpd_chain" and pin.startswith("scan_out")):
                         self.outputs[(inst, name)] = bit
                     elif bit:
@@ -155,8 +159,8 @@ def bench(netlist, chains, clocks, check, label):
         "    forever #5 clk = ~clk;",
         "  end",
         "",
-        "  // a pattern bit goes in at each falling edge, and the output is read at",
-        "  // the next; bit n must appear after exactly LENGTH rising edges",
+        "  // a pattern bit goes in at each falling edge and the output is read at",
+        "  // the next, so bit n must appear after exactly LENGTH rising edges",
         "  initial begin",
         "    scan_in = 'x;",
         "    for (int c = 0; c < CHAINS; c++) begin",
