@@ -1400,9 +1400,11 @@ module huila_dpd_tb;
     fb_mode[0] = 0;
     fb_mode[1] = 0;
 
-    // ERROR beats pipelined between accepted ones
+    // ERROR beats pipelined between accepted ones and back to back
     job = new();
     job.beats.push_back(make_beat(1, 32'h0002_c000, 32'h1));
+    job.beats.push_back(make_beat(0, 32'h0002_4000, 0));
+    job.beats.push_back(make_beat(0, 32'h0003_c004, 0, 3'd2, SEQ));
     job.beats.push_back(make_beat(1, top_address(TOP_FB_ROUTE), 32'h0000_0093));
     job.beats.push_back(make_beat(0, top_address(TOP_FB_ROUTE), 0));
     job.beats.push_back(make_beat(1, chain_address(4, 12'h000), 32'h0000_0031));
@@ -1497,7 +1499,12 @@ module huila_dpd_tb;
     slot_start(8'hff, 16, 1, 80, 0, 20000);
     wait_cycles(50);
     reset_hclk(4);
-    bus_expect_error(0, top_address(TOP_FB_ROUTE), 0);
+    job = new(0, 0);
+    for (int n = 0; n < 6; n++)
+      job.beats.push_back(make_beat(0, top_address(TOP_FIR_COEF + n), 0, 3'd2, n == 0 ? NONSEQ : SEQ, 3'd1));
+    bus_submit(job);
+    if (!job.responses[0].error)
+      fail("read in the first cycles after hresetn answered OKAY");
     wait_bridge();
     bus_check(top_address(TOP_FB_ROUTE));
     wait_cycles(50);
