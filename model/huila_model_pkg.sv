@@ -111,13 +111,11 @@ package huila_model_pkg;
     int errors;
     int transfers_accepted;
     int strobes_taken;
-    int switches_raised[CHAINS];
 
     function new();
       for (int c = 0; c < CHAINS; c++) begin
         chain[c] = new($sformatf("chain%0d", c));
         chain_out[c] = chain[c].outputs();
-        switches_raised[c] = 0;
       end
       cycle = 0;
       errors = 0;
@@ -389,7 +387,9 @@ package huila_model_pkg;
         reset_state();
         reset_registers();
       end else begin
-        // router stages; the data are computed at the input register and delayed
+        // Router stages. The result is computed at the input register and delayed,
+        // which is exact because coefficients and routes only change while the
+        // streams are quiet.
         for (int s = 0; s < STREAMS; s++) begin
           for (int n = ROUTER_STAGES - 1; n >= 1; n--)
             router_pipe[s][n] = router_pipe[s][n - 1];
@@ -429,7 +429,6 @@ package huila_model_pkg;
             switch_out[c] = 1;
             dir_out[c] = 10'(issue_dir[c]);
             issue_valid[c] = 0;
-            switches_raised[c]++;
           end
           if (strobe_now && pending_valid[c]) begin
             issue_valid[c] = 1;
@@ -469,12 +468,6 @@ package huila_model_pkg;
 
       cycle++;
       return outputs();
-    endfunction
-
-    // working table entry as WTABLE returns it
-    function bit [31:0] wtable(int c, int tap, int entry);
-      bit known;
-      return chain[c].read_register(ADDR_WTABLE + 16 * tap + entry, known);
     endfunction
 
   endclass
