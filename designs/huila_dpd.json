@@ -62,7 +62,8 @@
       "+test=reset",
       "+test=reset_bus",
       "+test=loop",
-      "+test=tdd"
+      "+test=tdd",
+      "+test=drain"
     ]
   },
   "spec": "doc/specification.rst",

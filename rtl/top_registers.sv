@@ -26,6 +26,8 @@ module top_registers (
   logic [383:0] coef_next;
   logic [191:0] gain_next;
   logic [2:0]   chain_next [2];
+  logic [47:0]  coef_select [2];
+  logic [23:0]  gain_select [2];
 
   // offset decode
   assign coef_hit = offset >= 12'h010 && offset < 12'h030;
@@ -34,19 +36,16 @@ module top_registers (
   assign gain_index = offset[2:0];
 
   // next values of the writable registers
-  always_comb begin
-    route_next = fb_route;
-    coef_next = fir_coef;
-    gain_next = fb_gain;
-    if (write && offset == 12'h000) begin
-      route_next = wdata[7:0];
-    end
-    if (write && coef_hit) begin
-      coef_next[12 * coef_index +: 12] = wdata[11:0];
-    end
-    if (write && gain_hit) begin
-      gain_next[24 * gain_index +: 24] = {wdata[27:16], wdata[11:0]};
-    end
+  // every element is decoded on its own with a constant part-select, because
+  // one synthesis front end kept only element 0 of a variable part-select
+  assign route_next = (write && offset == 12'h000) ? wdata[7:0] : fb_route;
+
+  for (genvar i = 0; i < 32; i++) begin : g_coef
+    assign coef_next[12 * i +: 12] = (write && coef_hit && coef_index == 5'(i)) ? wdata[11:0] : fir_coef[12 * i +: 12];
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_gain
+    assign gain_next[24 * c +: 24] = (write && gain_hit && gain_index == 3'(c)) ? {wdata[27:16], wdata[11:0]} : fb_gain[24 * c +: 24];
   end
 
   always_ff @(posedge dpd_clk) begin
@@ -69,6 +68,19 @@ module top_registers (
   assign chain_next[0] = route_next[2:0];
   assign chain_next[1] = route_next[6:4];
 
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      coef_select[s] = '0;
+      gain_select[s] = '0;
+      for (int c = 0; c < 8; c++) begin
+        if (chain_next[s] == 3'(c)) begin
+          coef_select[s] = coef_next[48 * c +: 48];
+          gain_select[s] = gain_next[24 * c +: 24];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge dpd_clk) begin
     if (!rst_n) begin
       for (int s = 0; s < 2; s++) begin
@@ -77,8 +89,8 @@ module top_registers (
       end
     end else begin
       for (int s = 0; s < 2; s++) begin
-        stream_coef[48 * s +: 48] <= coef_next[48 * chain_next[s] +: 48];
-        stream_gain[24 * s +: 24] <= gain_next[24 * chain_next[s] +: 24];
+        stream_coef[48 * s +: 48] <= coef_select[s];
+        stream_gain[24 * s +: 24] <= gain_select[s];
       end
     end
   end
@@ -97,12 +109,16 @@ module top_registers (
     if (offset == 12'h001) begin
       rdata[15:0] = status;
     end
-    if (coef_hit) begin
-      rdata[11:0] = fir_coef[12 * coef_index +: 12];
+    for (int i = 0; i < 32; i++) begin
+      if (coef_hit && coef_index == 5'(i)) begin
+        rdata[11:0] = fir_coef[12 * i +: 12];
+      end
     end
-    if (gain_hit) begin
-      rdata[11:0] = fb_gain[24 * gain_index +: 12];
-      rdata[27:16] = fb_gain[24 * gain_index + 12 +: 12];
+    for (int c = 0; c < 8; c++) begin
+      if (gain_hit && gain_index == 3'(c)) begin
+        rdata[11:0] = fb_gain[24 * c +: 12];
+        rdata[27:16] = fb_gain[24 * c + 12 +: 12];
+      end
     end
   end
 
