@@ -27,6 +27,13 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# the SRAMs have one view for every corner, so they take 10% instead
+set single_view [get_lib_cells -quiet {*/fakeram_* */fakeregfile_*}]
+if {[llength $single_view]} {
+    set_timing_derate -early 0.90 $single_view
+    set_timing_derate -late 1.10 $single_view
+}
+
 # worst slack and failing endpoints of each check at this corner
 foreach check $::env(CHECKS) {
     set path_delay [expr {$check eq "setup" ? "max" : "min"}]
