@@ -465,3 +465,13 @@ check-flat_timing-fails:
 		CHECKS_DIR=$(CHECKS_DIR)/cases/flat_uncertainty; then \
 		echo "FAIL flat_timing-fails: flat_uncertainty passed"; exit 1; fi; \
 	echo "PASS flat_timing-fails: flat_uncertainty rejected"
+
+# fast checks for CI once both levels are placed, slow ones for make signoff
+CHECKS_FAST := reset_x scan_shift slvt_share floorplan
+CHECKS_SLOW := idle_power flat_timing ir_split
+
+.PHONY: check-own check-own-fast check-own-slow check-own-fails
+check-own: check-own-fast check-own-slow
+check-own-fast: $(foreach check,$(CHECKS_FAST),check-$(check))
+check-own-slow: $(foreach check,$(CHECKS_SLOW),check-$(check))
+check-own-fails: $(foreach check,$(CHECKS_FAST) $(CHECKS_SLOW),check-$(check)-fails)

@@ -142,8 +142,8 @@ if {$level eq "dpd_chain"} {
         verdict block_rows [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : "two rows of four, pins toward the spine"}]
     }
 
-    # a gap along a row is a plain channel, and so is any gap between the rows
-    # that holds no logic; only the spine may be wider
+    # gaps along a row and empty gaps between the rows are plain channels, and
+    # only the spine may be wider
     check channels {
         set chains [sorted_macros $block_cell]
         set widest 0.0

@@ -74,8 +74,8 @@ module dpd_chain_reset_tb;
     forever #(PERIOD / 2.0) dpd_clk = ~dpd_clk;
   end
 
-  // receive slot and a quiet bus; data pins are left unknown while their
-  // valid is 0, since nothing may depend on them then
+  // receive slot and a quiet bus, with data pins left unknown while nothing
+  // qualifies them
   initial begin
     rst_n = 0;
     tdd_tx_on = 0;

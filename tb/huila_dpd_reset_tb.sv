@@ -99,8 +99,8 @@ module huila_dpd_reset_tb;
     forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
   end
 
-  // every chain in the receive slot, no samples, bus idle; data pins are
-  // left unknown while nothing qualifies them
+  // every chain in the receive slot, no samples and the bus idle, with data
+  // pins left unknown while nothing qualifies them
   initial begin
     dpd_rst_n = 0;
     hresetn = 0;

@@ -1,0 +1,198 @@
+Huila-DPD own checks
+====================
+
+Huila-DPD is signed off by the installed ``signoff`` command at both levels,
+``dpd_chain`` and ``huila_dpd``. A few targets of the specification lie outside
+what that command measures, and the project checks them with short scripts of
+its own under ``checks/``. Each prints a result line ``PASS NAME ...`` or
+``FAIL NAME ...`` with ``FIGURE NAME VALUE`` lines before it, and exits non-zero
+on a failure. A check that cannot run (missing file, missing report section,
+unparsed line, crash or time-out) fails in the same way.
+
+Each check is a make target ``check-NAME``, and ``check-NAME-fails`` runs it on
+a bad input kept under ``tests/cases/``, which it must reject. ``check-own``
+runs them all. Simulations use the simulator named in ``tools/``, and timing
+and power use OpenSTA.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 12 24
+
+   * - target
+     - what
+     - how
+     - limit
+     - bad input that fails it
+   * - ``check-reset_x``
+     - no control output is unknown after a reset of minimum length, from
+       power-up with every chain in the receive slot, no samples and the bus
+       idle (review item R1)
+     - four-state simulation of the RTL in ``tb/dpd_chain_reset_tb.sv``
+       (``rst_n`` low for 5 cycles) and ``tb/huila_dpd_reset_tb.sv``
+       (``dpd_rst_n`` low for 12 ``dpd_clk`` and 4 ``hclk`` cycles, ``hresetn``
+       for 4 ``hclk`` cycles), with data pins unknown throughout
+     - 0 unknown cycles
+     - ``switch_without_reset.sed`` (beam-switch state without reset),
+       ``ahb_ready_without_reset.sed`` (``hreadyout`` kept through reset)
+   * - ``check-scan_shift``
+     - a pattern shifted with ``scan_en`` at 1 leaves every chain after exactly
+       its length, with the inversions of the chain
+     - ``checks/scan_bench.py`` traces each chain through the netlist, checks
+       its length against ``scan_chains.rpt`` and writes a bench. Cell models
+       come from Liberty (``checks/cell_models.py``) and the clock gate from
+       ``tb/models``. The partition has 2 chains and the top 18, of which 16
+       pass through the partitions.
+     - 64 bits each, none wrong, first known bit at exactly the chain length
+     - ``gate_without_test_enable.sed`` (root clock gate with its test enable
+       tied low)
+   * - ``check-slvt_share``
+     - SLVT cells as a share of all cells, taps, fill and decap left out
+     - ``checks/vt_share.py`` counts the cell suffixes of each level's layout
+       netlist, and the whole design as the top's cells and eight partitions
+     - 35% at each level and overall
+     - ``all_slvt.sed`` (partition made SLVT throughout)
+   * - ``check-floorplan``
+     - floorplan, scan and routing-layer targets, channels between facing
+       partitions and utilization
+     - ``checks/floorplan_check.tcl`` on the latest DEF of each level. Only a
+       gap between the rows that holds the spine's cells may exceed the
+       channel limit.
+     - channels 12 um, partition utilization 52% within 2 points
+     - ``wide_channel.tcl`` (``u_chain1`` moved 4 um east)
+   * - ``check-idle_power``
+     - standard-cell power with every chain in the receive slot and the bus
+       quiet, against full load
+     - ``huila_dpd_tb`` runs ``+test=workload`` and ``+test=idle`` on the
+       netlists of both levels together. ``tb/huila_dpd_power_tb.sv`` dumps
+       1,000 cycles from the middle of the workload's full-load window and
+       the whole idle window. OpenSTA reads each dump at TT with every
+       partition copy under its instance path (``checks/power.tcl``), and
+       macros and pads are left out.
+     - 15% of full load
+     - ``gate_always_on.sed`` (root clock gate enabled in every cycle)
+   * - ``check-flat_timing``
+     - timing across the hierarchy, and the clock arrival at every port
+       register of each partition copy
+     - OpenSTA on the top's and the partition's routed netlists with each
+       copy's parasitics read by instance path (``checks/flat_timing.tcl``).
+       Setup is timed at SS and hold at SS and FF, in both modes, with 5% OCV.
+       Port registers are found in the partition netlist
+       (``checks/port_registers.py``).
+     - no negative slack, and port registers within 30 ps of their copy's
+       mean
+     - ``flat_uncertainty.sdc`` (2 ns of clock uncertainty)
+   * - ``check-ir_split``
+     - static drop of the partition and the top added on each rail
+     - ``checks/ir_split.py`` reads ``ir`` from both sign-off reports
+     - 3% of the supply per rail
+     - ``ir_over_budget_partition.json`` with ``ir_over_budget_top.json``
+       (3.2% on VDD)
+
+``checks/verdict.py`` turns a simulation log into the result line, and
+``checks/extract.tcl`` extracts the parasitics of a routed level from its DEF
+when no SPEF is at hand.
+
+Where they run
+--------------
+
+``check-own-fast`` holds the checks that take seconds and need no routed
+layout: ``reset_x``, ``scan_shift``, ``slvt_share`` and ``floorplan``. They
+suit CI once the flow has placed both levels. ``check-own-slow`` holds
+``idle_power`` (about 12 minutes), ``flat_timing`` (about 10 minutes) and
+``ir_split``, which need routed layouts or the sign-off reports and belong to
+``make signoff``. ``make -k check-own`` runs every check even where one
+fails. The netlist checks take the routed netlist (``final.v``) of a
+level where it exists, else the placed one (``detail_place.v``), and every
+result line names the netlist that it judged.
+
+Results
+-------
+
+The figures below come from the layouts of one flow run, in which both levels
+were routed (``build/dpd_chain/final.*`` and ``build/huila_dpd/final.*``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - check
+     - figures
+     - judged on
+   * - ``reset_x``
+     - no unknown cycle at either level, partition clock stopped 5 cycles
+       after reset, ``beam_ready`` up 6 cycles after the release
+     - RTL
+   * - ``scan_shift``
+     - 20 chains, none wrong: partition chains of 2,153 and 2,152 flops,
+       top chains of 3,180 (``dpd_clk``) and 97 (``hclk``)
+     - ``final.v`` of both levels
+   * - ``slvt_share``
+     - 16.5% in the partition, 16.4% in the top, 16.5% of the 344,009 cells
+       of the design
+     - ``final.v`` of both levels
+   * - ``floorplan``
+     - partition utilization 52.3%, widest channel 10.01 um, spine 32.92 um,
+       top utilization 85.3%
+     - ``final.def`` of both levels
+   * - ``idle_power``
+     - 7.60 mW idle against 168.25 mW at full load, 4.5% (SRAMs 5.16 and
+       142.21 mW, not counted)
+     - ``final.v`` and extracted parasitics of both levels, TT
+   * - ``flat_timing``
+     - no negative slack in either mode (table below), port registers within
+       7.7 ps of their copy's mean at SS and 6.2 ps at FF, copies' mean
+       insertion 426.6 ps at SS with 12.9 ps between copies
+     - ``final.v`` and extracted parasitics of both levels
+   * - ``ir_split``
+     - not run, since no sign-off report of either level holds an ``ir``
+       result yet
+     -
+
+Worst slack of the flat timing, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - ``func``
+     - 24.1
+     - 24.6
+     - 9.0
+   * - ``shift``
+     - 7437.5
+     - 24.6
+     - 10.4
+
+Each check was also seen to fail on its bad input, with these results:
+``switch_without_reset`` unknown in 200 of 200 partition cycles,
+``ahb_ready_without_reset`` unknown in 113 ``hclk`` cycles,
+``gate_without_test_enable`` 2 of 2 chains wrong, ``all_slvt`` 100% in the
+partition, ``wide_channel`` a channel of 13.96 um, ``gate_always_on`` idle at
+43.1% of full load, ``flat_uncertainty`` setup and hold near -1.95 ns, and
+``ir_over_budget`` 3.2% on VDD.
+
+Notes
+-----
+
+The partition bench holds ``rst_n`` low for 5 cycles, which is the partition's
+part of the ``dpd_rst_n`` budget in the specification (section "Resets"): input
+register, ``clock_on``, gate and two gated edges.
+
+In four-state simulation an unknown gated clock makes edges, so a partition
+whose ``clock_on`` leaves reset unknown still resets its gated registers there.
+``check-reset_x`` therefore cannot show the original R1 fault by itself, and the
+bad inputs are lost resets instead.
+
+Power comes from the simulation of the netlists, so every pin has its own
+activity (none is propagated). The SRAM views are typical-only, so SRAM power
+is an estimate, reported beside the figure but not counted. Flat timing uses
+the same SRAM views at SS and FF with a 10% derate on them, and its paths
+through SRAMs are estimates too. The partition's SPEF is
+extracted from ``final.def`` by ``checks/extract.tcl`` with the platform's
+extraction rules, which hold one RC corner.
