@@ -250,7 +250,7 @@ $(foreach level,$(LEVELS),bench-$(level)): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-bench/$*
 
 # what CI runs on every landing: each step in turn, then a count
-CI_STEPS := tools-check bench-dpd_chain bench-huila_dpd check-flow
+CI_STEPS := tools-check bench-dpd_chain bench-huila_dpd check-flow check-own-fast
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)/ci
