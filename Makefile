@@ -244,7 +244,7 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/cases $(BUILD)/taps1 $(BUILD)/taps2
 
 # sign-off's function checks at each level
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: $(foreach level,$(LEVELS),bench-$(level))
 $(foreach level,$(LEVELS),bench-$(level)): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-bench/$*
