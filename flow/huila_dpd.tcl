@@ -28,7 +28,8 @@ set grid_top_layer M9
 set strap_pitch 5.4
 set m6_offset 0.2
 set mesh_m7_pitch 10.8
-set mesh_pitch 40.0
+set mesh_pitch 6.0
+set mesh_spacing 1.0
 
 # scan chains as clock and port index
 set scan_chains {{dpd_clk 16} {hclk 17}}

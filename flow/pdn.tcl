@@ -26,8 +26,8 @@ if {$role eq "partition"} {
 } else {
     # M7 straps cross the blocks and meet their M6 straps, under an M8 and M9 mesh.
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $mesh_m7_pitch -offset 2.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 5.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 5.0
+    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.0
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.0
     # default vias between M6 and M7, and between M8 and M9, break the via spacing rules.
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
     add_pdn_connect -grid core -layers {M7 M8}
