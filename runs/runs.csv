@@ -7,3 +7,6 @@ p05,dpd_chain,final,15.6,0.0,18.3,0,0,52.3% of core,SRAM clock buffers and input
 p06,dpd_chain,signoff,21.7,0.0,17.9,0,0,5617.7 um2 cells,sign-off s02: every layout and timing check passes; clock slew 27.6 ps; port skew 9.6 ps
 t01,huila_dpd,cts,-66.2,-6231.2,10.2,-,-,85.0% of core,scan_en into the hclk registers under the bridge bound (huila_dpd_scan_enable)
 t02,huila_dpd,final,13.0,0.0,5.6,0,0,85.3% of core,scan_en budget 4% of the period; grid without PDN-0110
+t03,huila_dpd,signoff,32.8,0.0,8.3,0,0,3863.7 um2 cells,sign-off s01: layout and timing checks pass; drop 1.76% without the partitions' power (huila_dpd_ir_drop)
+t04,huila_dpd,final,34.3,0.0,1.5,0,0,85.3% of core,M8 and M9 every 10 um; drop 3.05% with 45 mW a partition
+t05,huila_dpd,final,1.5,0.0,0.8,0,0,85.3% of core,M8 and M9 every 6 um; drop 2.30% with 45 mW a partition

@@ -1,0 +1,37 @@
+name,figure,value
+dpd_chain,bench_cycles,6500
+dpd_chain,bench_idle_clocked_cycles,0
+dpd_chain,bench_idle_from_ns,421
+dpd_chain,bench_idle_to_ns,6073
+dpd_chain,cell_area_um2,5617.75
+dpd_chain,core_area_um2,19488.1
+dpd_chain,die_area_um2,20096.3
+dpd_chain,excepted_endpoints,0
+dpd_chain,exceptions,1
+dpd_chain,hold_slack_ns,0.017948
+dpd_chain,period_ns,0.941176
+dpd_chain,setup_slack_ns,0.021663
+dpd_chain,synth_cells,35987
+dpd_chain,timed_endpoints,22720
+dpd_chain,wire_length_um,253142
+huila_dpd,bench_cycles,11275
+huila_dpd,bench_idle_from_ns,343
+huila_dpd,bench_idle_to_ns,3169
+huila_dpd,bench_latency_cycles,11
+huila_dpd,bench_latency_spread_cycles,0
+huila_dpd,bench_throughput_pct,100
+huila_dpd,bench_workload_from_ns,916
+huila_dpd,bench_workload_to_ns,7886
+huila_dpd,cell_area_um2,3863.71
+huila_dpd,core_area_um2,193357
+huila_dpd,die_area_um2,195377
+huila_dpd,excepted_endpoints,590
+huila_dpd,exceptions,7
+huila_dpd,hold_slack_ns,0.008344
+huila_dpd,max_delays_ns,10.9412
+huila_dpd,period_ns,0.941176
+huila_dpd,power_mw,15.2349
+huila_dpd,setup_slack_ns,0.032767
+huila_dpd,synth_cells,19191
+huila_dpd,timed_endpoints,18955
+huila_dpd,wire_length_um,422152
