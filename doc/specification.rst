@@ -585,5 +585,61 @@ pins facing the logic, the history buffer in the middle, nearest the
 adaptation datapath. Port registers and the apply datapath lie along the pin
 edge, and the working tables with the update loop in the centre.
 
-The outline is derived at RTL freeze from the measured cell area at 52%
-utilization; the figures stand in the run records until then.
+The outline is derived from the measured cell area at 52% utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - synthesized standard-cell area of the partition (36,117 cells)
+     - 4,999.1 um2
+   * - scan flip-flops in place of plain ones
+     - 313.4 um2
+   * - placement growth for taps and repair (1.06)
+     - 5,631.2 um2 in all
+   * - SRAMs (2 x 1,404.5, 2 x 702.2, 1 x 280.9)
+     - 4,494.3 um2
+   * - partition core at 52%
+     - 144.99 x 134.46 um
+   * - partition outline with a 1.08 um margin
+     - 147.15 x 136.62 um, ``die_area_um2`` 20,096
+   * - top core width: 4 partitions, 3 channels of 10 um, 2 margins of 2.16 um
+     - 622.94 um
+   * - top outline at 2:1
+     - 625.10 x 312.66 um, ``die_area_um2`` 195,377
+   * - spine between the rows
+     - 32.94 um
+
+The partition is about 11 um wider and taller than the plan's first estimate
+of 136 x 126 um, because synthesis gives 36,117 cells rather than 30,000.
+
+Partition port budgets. Each partition port path is shared 55% to the top
+and 45% to the partition, because the partition's own clock insertion falls in
+its share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - ps
+   * - period
+     - 941.2
+   * - top share (input and output delay of the partition)
+     - 517.6
+   * - partition share
+     - 423.5
+   * - setup uncertainty
+     - 28.0
+   * - root gate insertion
+     - 200 to 270
+   * - clock to output at SS
+     - 86.0
+   * - late derate of 5% on 356 ps
+     - 17.8
+   * - left for the pin wire at 270 ps of insertion
+     - 21.7
+   * - left at 200 ps of insertion
+     - 95.2
+
+In shift mode both levels take 55% of the 10 ns period outside.
