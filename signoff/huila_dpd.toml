@@ -412,3 +412,8 @@ scheme = "reset"
 from = ["hresetn"]
 to = ["u_reset.u_hclk_in_dpd.stage_first", "u_reset.u_hclk_sync.stage_first"]
 reason = "asynchronous reset pin, synchronized in hclk and, for the bridge, in dpd_clk"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]", "hburst", "hprot", "htrans[0]"]
+reason = "the slave decodes haddr[17:2] only, answers every beat of a burst as a single transfer, ignores the protection attributes, and treats BUSY like IDLE"
