@@ -37,3 +37,7 @@ further step needs more bumps or wider top metal rather than more straps.
 These figures rest on an assumed partition power and stay estimates until the
 partition's workload runs on its final netlist. The partition's own drop was
 not measured, for the same reason.
+
+The whole sign-off on t05 (s02, run t06) passed every layout, timing and
+crossing check, with 37.3 ps of setup and 1.3 ps of hold slack, and read
+0.44% of drop with the partitions at their Liberty power only.

@@ -10,3 +10,4 @@ t02,huila_dpd,final,13.0,0.0,5.6,0,0,85.3% of core,scan_en budget 4% of the peri
 t03,huila_dpd,signoff,32.8,0.0,8.3,0,0,3863.7 um2 cells,sign-off s01: layout and timing checks pass; drop 1.76% without the partitions' power (huila_dpd_ir_drop)
 t04,huila_dpd,final,34.3,0.0,1.5,0,0,85.3% of core,M8 and M9 every 10 um; drop 3.05% with 45 mW a partition
 t05,huila_dpd,final,1.5,0.0,0.8,0,0,85.3% of core,M8 and M9 every 6 um; drop 2.30% with 45 mW a partition
+t06,huila_dpd,signoff,37.3,0.0,1.3,0,0,3971.7 um2 cells,sign-off s02 on t05: layout and timing checks and crossings pass; drop 0.44% without the partitions' power

@@ -22,16 +22,16 @@ huila_dpd,bench_latency_spread_cycles,0
 huila_dpd,bench_throughput_pct,100
 huila_dpd,bench_workload_from_ns,916
 huila_dpd,bench_workload_to_ns,7886
-huila_dpd,cell_area_um2,3863.71
+huila_dpd,cell_area_um2,3971.65
 huila_dpd,core_area_um2,193357
 huila_dpd,die_area_um2,195377
 huila_dpd,excepted_endpoints,590
 huila_dpd,exceptions,7
-huila_dpd,hold_slack_ns,0.008344
+huila_dpd,hold_slack_ns,0.001291
 huila_dpd,max_delays_ns,10.9412
 huila_dpd,period_ns,0.941176
-huila_dpd,power_mw,15.2349
-huila_dpd,setup_slack_ns,0.032767
-huila_dpd,synth_cells,19191
+huila_dpd,power_mw,15.2369
+huila_dpd,setup_slack_ns,0.03726
+huila_dpd,synth_cells,19928
 huila_dpd,timed_endpoints,18955
-huila_dpd,wire_length_um,422152
+huila_dpd,wire_length_um,417220
