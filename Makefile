@@ -475,3 +475,13 @@ check-own: check-own-fast check-own-slow
 check-own-fast: $(foreach check,$(CHECKS_FAST),check-$(check))
 check-own-slow: $(foreach check,$(CHECKS_SLOW),check-$(check))
 check-own-fails: $(foreach check,$(CHECKS_FAST) $(CHECKS_SLOW),check-$(check)-fails)
+
+# every level from a clean checkout to GDS, then sign-off and the own checks;
+# each step runs even when an earlier one fails, and any failure fails the target
+.PHONY: signoff
+signoff: route-dpd_chain route-huila_dpd
+	@status=0; \
+	$(SIGNOFF) run signoff/dpd_chain.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/huila_dpd.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	exit $$status
