@@ -11,3 +11,4 @@ t03,huila_dpd,signoff,32.8,0.0,8.3,0,0,3863.7 um2 cells,sign-off s01: layout and
 t04,huila_dpd,final,34.3,0.0,1.5,0,0,85.3% of core,M8 and M9 every 10 um; drop 3.05% with 45 mW a partition
 t05,huila_dpd,final,1.5,0.0,0.8,0,0,85.3% of core,M8 and M9 every 6 um; drop 2.30% with 45 mW a partition
 t06,huila_dpd,signoff,37.3,0.0,1.3,0,0,3971.7 um2 cells,sign-off s02 on t05: layout and timing checks and crossings pass; drop 0.44% without the partitions' power
+p07,dpd_chain,signoff,21.7,0.0,17.9,0,0,5617.7 um2 cells,sign-off s03 on the committed benches: 24 checks pass; static drop 1.0037% against 1% (dpd_chain_signoff_s03)
