@@ -24,8 +24,7 @@ The last column names the bench run (``+test=NAME`` of ``dpd_chain_tb`` or
      - serious
      - ``clock_on`` resets to 1 and holds through reset and 4 cycles after;
        the registers carrying ``rst_n`` are never gated.
-     - four-state reset simulation; ``huila_dpd_tb`` resets; ``dpd_chain_tb``
-       reset
+     - ``check-reset_x``; ``huila_dpd_tb`` reset; ``dpd_chain_tb`` reset
    * - R2
      - A one-cycle ``beam_switch`` to a gated chain is lost, and a one-cycle
        enable term cannot keep the clock on through a 40-cycle switch.
@@ -58,7 +57,7 @@ The last column names the bench run (``+test=NAME`` of ``dpd_chain_tb`` or
      - serious
      - both halves' toggle, synchronizer and last-seen flops cleared while
        either reset is asserted; ERROR until reset-done returns.
-     - ``huila_dpd_tb`` resets
+     - ``huila_dpd_tb`` reset and reset_bus
    * - R7
      - With a 40-cycle TDD lead and D = 16, the clock stops before the last
        sample leaves; with D = 100 the last feedback is lost.
@@ -71,14 +70,15 @@ The last column names the bench run (``+test=NAME`` of ``dpd_chain_tb`` or
      - serious
      - the top's port logic is released from the last stage of the reset
        pipeline; ``beam_ready`` marks the first accepting cycle.
-     - ``huila_dpd_tb`` resets
+     - ``huila_dpd_tb`` reset
    * - R9
      - A saturating accumulate adds about 130 to 176 ps to the update loop;
        with 80 ps kept, the ECO ends near -56 ps with placement frozen.
      - serious
      - at least 170 ps of loop slack at SS after routing and free sites
        beside the accumulators, tried on the placed base.
-     - loop slack report at placement and after routing
+     - loop slack at placement and after routing: 216.9 ps at SS in run p05,
+       with 156 and 194 um2 free within 3 um of the accumulators
    * - R10
      - The first switch after reset writes the identity table over
        calibrated set 0.
@@ -90,7 +90,7 @@ The last column names the bench run (``+test=NAME`` of ``dpd_chain_tb`` or
        clock insertion of 200 to 270 ps and its clock-to-output.
      - moderate
      - the partition takes 45% of each port path.
-     - partition port timing at sign-off; flat timing across the hierarchy
+     - partition port timing at sign-off (s03); ``check-flat_timing``
    * - C1
      - Updates below half an LSB round to zero in the 14-bit entries, so a
        gain error up to 25% at low amplitude is never corrected; truncation
@@ -98,7 +98,7 @@ The last column names the bench run (``+test=NAME`` of ``dpd_chain_tb`` or
      - serious
      - unbiased dither below the step-size shift before each split update is
        rounded, from a seeded LFSR that the model repeats.
-     - ``dpd_chain_tb`` dither
+     - ``dpd_chain_tb`` converge
    * - C2
      - With D = 200, about 200 cycles of feedback after a switch belong to
        samples sent through the old or a partly loaded table, and train the
@@ -115,7 +115,7 @@ The last column names the bench run (``+test=NAME`` of ``dpd_chain_tb`` or
      - serious
      - the ``dpd_clk`` half latches the reset request until its access has
        ended and it has been cleared, and holds reset-done low until then.
-     - ``huila_dpd_tb`` resets
+     - ``huila_dpd_tb`` reset_bus
    * - C4
      - Raising D between slots makes the next slot read the previous slot's
        history against new feedback, adding about 0.25 of gain.
@@ -136,4 +136,5 @@ The last column names the bench run (``+test=NAME`` of ``dpd_chain_tb`` or
        consecutive.
      - moderate
      - ``capture_active`` is an enable term.
-     - ``dpd_chain_tb`` capture
+     - ``dpd_chain_tb`` tdd (a capture started 50 cycles before a slot's
+       last sample)
