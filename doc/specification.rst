@@ -643,3 +643,14 @@ its share:
      - 95.2
 
 In shift mode both levels take 55% of the 10 ns period outside.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``fe39a5f``, the last change to ``rtl/``. The
+outline above joins the limits as ``die_area_um2`` of 20,096 um2 for
+``dpd_chain`` and 195,377 um2 for ``huila_dpd``. From here on a functional
+change is made as an ECO on the routed database, with its RTL change as a
+patch. The saturating accumulate is the first such ECO, and its headroom on
+the routed base is 216.9 ps of loop slack at SS, with 156 um2 (tap 0) and
+194 um2 (tap 1) of free sites within 3 um of the accumulators.
