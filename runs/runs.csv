@@ -1,4 +1,6 @@
 run,level,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area,note
+a01,dpd_chain,detail_place,36.5,0.0,-,-,-,51.5% of core,first placement of the full RTL at NUM_TAPS = 2; 36117 cells (trial_netlist)
+a02,huila_dpd,detail_place,61.2,0.0,-,-,-,85.0% of core,first top placement with eight partitions from the placed abstract (trial_netlist)
 p01,dpd_chain,detail_route,3.5,0.0,10.8,0,982 pins,52.4% of core,router found no access to 982 macro pins off their M4 tracks (dpd_chain_pin_access)
 p02,dpd_chain,detail_route,3.5,0.0,10.8,0,312,52.4% of core,312 violations left at the register file's pins (dpd_chain_pin_access)
 p03,dpd_chain,final,15.0,0.0,11.4,0,0,52.4% of core,register file LEF copy and macros on the 48 nm pitch; entry loop 193.1 ps
