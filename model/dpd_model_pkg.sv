@@ -572,7 +572,6 @@ package dpd_model_pkg;
     function void gated_edge(chain_pins_t pins);
       bit delay_write;
       bit clear;
-      int age_now;
       longint read_value_i;
       longint read_value_q;
       fb_stage_t new_stage;
@@ -597,9 +596,8 @@ package dpd_model_pkg;
       sample_valid[4] = sample_valid[3];
       apply_sample(tap0_i[3], tap0_q[3], tap1_i[3], tap1_q[3], result_i[4], result_q[4]);
 
-      // history read with freshness, then write from R2
-      age_now = clear ? 0 : (age < 255 ? age + 1 : 255);
-      if (age_now >= delay + 5) begin
+      // history read for the feedback of two cycles later, judged with age of this cycle
+      if (age >= delay + 5) begin
         read_value_i = history_i[(write_pointer - delay - 5) & 255];
         read_value_q = history_q[(write_pointer - delay - 5) & 255];
       end else begin
@@ -609,7 +607,7 @@ package dpd_model_pkg;
       history_i[write_pointer] = tap0_i[2];
       history_q[write_pointer] = tap0_q[2];
       write_pointer = (write_pointer + 1) & 255;
-      age = age_now;
+      age = clear ? 0 : (age < 255 ? age + 1 : 255);
 
       // capture from F1
       was_capturing = capture_active;
@@ -773,8 +771,22 @@ package dpd_model_pkg;
       return 0;
     endfunction
 
-    function bit is_memory_address(int address);
-      return address >= ADDR_CAPTURE_MEM;
+    // cycles from the access cycle to reg_ack, when nothing makes the access wait
+    function int access_latency(int address, bit write);
+      if (address >= ADDR_SET)
+        return write ? 3 : 2;
+      if (address >= ADDR_CAPTURE_MEM && !write)
+        return 2;
+      return 1;
+    endfunction
+
+    // the access to this address may have to wait in this cycle
+    function bit access_disturbed(int address, bit write);
+      if (address >= ADDR_SET)
+        return busy || switch_q;
+      if (address >= ADDR_CAPTURE_MEM && !write)
+        return capture_active;
+      return 0;
     endfunction
 
     // for the top model: set store contents without the register bus

@@ -93,6 +93,7 @@ module dpd_chain_tb;
   logic got_ack;
   logic [31:0] got_rdata;
   logic got_clock_on;
+  logic [1:0] got_scan_out;
   bit ack_prev;
   bit checking;
 
@@ -134,6 +135,8 @@ module dpd_chain_tb;
   bus_request_t bus_current;
   bus_state_t bus_state;
   longint bus_req_cycle;
+  longint bus_access_cycle;
+  bit bus_disturbed;
   longint bus_ack_cycle;
   longint bus_drop_cycle;
   longint last_commit_cycle;
@@ -225,6 +228,8 @@ module dpd_chain_tb;
       fail($sformatf("beam_busy expected %0d got %b", expected.beam_busy, got_busy));
     if (got_clock_on !== expected.clock_on)
       fail($sformatf("clock_on expected %0d got %b", expected.clock_on, got_clock_on));
+    if (got_scan_out !== 2'b00)
+      fail($sformatf("scan_out expected 0 got %b", got_scan_out));
     if (got_ack === 1'bx || got_ack === 1'bz)
       fail("reg_ack unknown");
     if (got_ack !== 1'b1 && got_rdata !== 32'd0)
@@ -245,6 +250,7 @@ module dpd_chain_tb;
     got_ack = reg_ack;
     got_rdata = reg_rdata;
     got_clock_on = clock_on;
+    got_scan_out = scan_out;
 
     applied = pins_now();
     applied.reg_ack = ack_prev;
@@ -338,8 +344,8 @@ module dpd_chain_tb;
     if (fb_mode == FB_FORCE)
       return;
     fb_valid = 0;
-    fb_i = 0;
-    fb_q = 0;
+    fb_i = quiet ? 0 : 14'($urandom);
+    fb_q = quiet ? 0 : 14'($urandom);
     if (got_clock_on !== 1'b1) begin
       if (!quiet && fb_mode != FB_OFF && random_range(0, 1)) begin
         fb_valid = 1;
@@ -450,6 +456,21 @@ module dpd_chain_tb;
     end
   endfunction
 
+  // the access is made in the first clocked cycle after reg_req is registered
+  function automatic void check_ack_time();
+    longint expected;
+    if (!checking || !model.gated_known)
+      return;
+    if (bus_access_cycle < 0) begin
+      fail($sformatf("reg_ack for %h with no clocked cycle since reg_req", bus_current.addr));
+      return;
+    end
+    expected = bus_access_cycle + model.access_latency(bus_current.addr, bus_current.write);
+    if (bus_disturbed ? cycle_count < expected : cycle_count != expected)
+      fail($sformatf("reg_ack for %s of %h %0d cycles after reg_req, expected %0d", bus_current.write ? "write" : "read",
+                     bus_current.addr, cycle_count - bus_req_cycle, expected - bus_req_cycle));
+  endfunction
+
   function automatic void bus_agent();
     bit ack;
     ack = got_ack === 1'b1;
@@ -466,23 +487,31 @@ module dpd_chain_tb;
           reg_addr = bus_current.addr;
           reg_wdata = bus_current.write ? bus_current.data : (quiet ? 0 : $urandom);
           bus_req_cycle = cycle_count;
+          bus_access_cycle = -1;
+          bus_disturbed = 0;
           candidates.delete();
           bus_state = BUS_REQ;
         end
       end
       BUS_REQ: begin
         if (ack) begin
-          if (cycle_count < bus_req_cycle + 2)
-            fail($sformatf("reg_ack rose %0d cycles after reg_req", cycle_count - bus_req_cycle));
+          check_ack_time();
           if (!bus_current.write)
             check_read();
+          else if (got_rdata !== 32'd0 && checking)
+            fail($sformatf("reg_rdata %h for a write", got_rdata));
           bus_ack_cycle = cycle_count;
           bus_ack_data = got_rdata;
           bus_hold = bus_hold_max > 0 ? random_range(0, bus_hold_max) : 0;
           bus_state = BUS_HOLD;
         end else begin
-          if (cycle_count >= bus_req_cycle + 1)
+          if (cycle_count >= bus_req_cycle + 1) begin
             add_candidate();
+            if (bus_access_cycle < 0 && model.clock_on)
+              bus_access_cycle = cycle_count;
+            if (model.access_disturbed(bus_current.addr, bus_current.write))
+              bus_disturbed = 1;
+          end
           if (cycle_count > bus_req_cycle + 3000)
             fail($sformatf("no reg_ack for the access to %h", bus_current.addr));
         end
