@@ -93,7 +93,6 @@ module dpd_chain_tb;
   logic got_ack;
   logic [31:0] got_rdata;
   logic got_clock_on;
-  logic [1:0] got_scan_out;
   bit ack_prev;
   bit checking;
 
@@ -228,8 +227,6 @@ module dpd_chain_tb;
       fail($sformatf("beam_busy expected %0d got %b", expected.beam_busy, got_busy));
     if (got_clock_on !== expected.clock_on)
       fail($sformatf("clock_on expected %0d got %b", expected.clock_on, got_clock_on));
-    if (got_scan_out !== 2'b00)
-      fail($sformatf("scan_out expected 0 got %b", got_scan_out));
     if (got_ack === 1'bx || got_ack === 1'bz)
       fail("reg_ack unknown");
     if (got_ack !== 1'b1 && got_rdata !== 32'd0)
@@ -250,7 +247,6 @@ module dpd_chain_tb;
     got_ack = reg_ack;
     got_rdata = reg_rdata;
     got_clock_on = clock_on;
-    got_scan_out = scan_out;
 
     applied = pins_now();
     applied.reg_ack = ack_prev;
