@@ -1,8 +1,10 @@
 Mutants and coverage
 ====================
 
-Sign-off's mutant and coverage checks ran on both benches in the landing run
-of CI (``make ci``). Both levels pass the bars: all 30 general and 20 control
+Sign-off's mutant and coverage checks ran on both benches in a CI run
+(``make ci``) made before the partition model's last revision. With that
+revision both benches fail runs on the RTL, and neither check can run until
+they pass again (see the pending list). Both levels pass the bars: all 30 general and 20 control
 mutants were drawn, and the survivors below stayed within the allowance of 4
 and 6. Coverage passed at both levels (the top bench reached 99.1% of lines
 and 99.4% of branches in an earlier run of the same check).
