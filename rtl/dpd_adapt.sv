@@ -31,9 +31,8 @@ module dpd_adapt
   logic [HISTORY_POINTER_WIDTH-1:0] read_pointer;
   logic                             read_half;
   logic [HISTORY_DATA_WIDTH-1:0]    read_data;
-  logic                             restart;
   logic [AGE_WIDTH-1:0]             age;
-  logic [AGE_WIDTH-1:0]             age_now;
+  logic [AGE_WIDTH-1:0]             age_next;
   logic                             fresh;
   logic [2*SAMPLE_WIDTH-1:0]        history_read;
   logic [2*SAMPLE_WIDTH-1:0]        history_delayed;
@@ -85,29 +84,25 @@ module dpd_adapt
   );
 
   // freshness
-  // The pointer stands still through reset, so the sample that the first
-  // read after reset would find was never written. The first cycle after
-  // reset therefore counts as a clear here, which gives the same result as
-  // a pointer that advanced through reset over zero samples.
-  always_ff @(posedge clk) begin
-    restart <= !rst_n;
-  end
-
+  // The word read in the cycle before is the one that the freshness rule
+  // names for this cycle, so it is judged with the age register of this
+  // cycle. A clear (reset included) zeroes the age at its end, so the
+  // write pointer's value in reset never matters.
   always_comb begin
-    if (clear || restart) begin
-      age_now = '0;
+    if (clear) begin
+      age_next = '0;
     end else if (age == '1) begin
-      age_now = age;
+      age_next = age;
     end else begin
-      age_now = age + 1'b1;
+      age_next = age + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    age <= age_now;
+    age <= age_next;
   end
 
-  assign fresh = 9'(age_now) >= 9'(delay) + 9'(HISTORY_READ_OFFSET);
+  assign fresh = 9'(age) >= 9'(delay) + 9'(HISTORY_READ_OFFSET);
 
   always_ff @(posedge clk) begin
     if (!fresh) begin
