@@ -36,6 +36,9 @@ set pin_groups {
 set supply_pins {VDD VSS}
 set grid_top_layer M6
 set strap_pitch 5.4
+# the register file's 45 supply bars are 8.4 um long and take all its current,
+# so M5 straps at half the pitch cross each bar three times instead of once or twice.
+set m5_pitch 2.7
 set m6_offset 0.513
 
 # scan chains as clock and port index

@@ -26,6 +26,7 @@ set pin_layers_horizontal {M4 M6}
 set supply_pins {VDD VSS}
 set grid_top_layer M9
 set strap_pitch 5.4
+set m5_pitch 5.4
 set m6_offset 0.2
 set mesh_m7_pitch 10.8
 set mesh_pitch 6.0
