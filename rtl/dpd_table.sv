@@ -43,8 +43,9 @@ module dpd_table
   logic [ENTRY_WIDTH-1:0]               adapt_odd;
   logic [ENTRY_WIDTH-1:0]               ahead_lo;
   logic [ENTRY_WIDTH-1:0]               ahead_hi;
-  logic [ENTRY_WIDTH-1:0]               sum_lo;
-  logic [ENTRY_WIDTH-1:0]               sum_hi;
+  // the saturating ECO finds the sums by name
+  (* keep *) logic [ENTRY_WIDTH-1:0]    sum_lo;
+  (* keep *) logic [ENTRY_WIDTH-1:0]    sum_hi;
   logic [BIN_WIDTH-1:0]                 update_bin_above;
 
   // read ports
