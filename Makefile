@@ -13,8 +13,8 @@ PYTHON ?= python3
 include tools/tools.mk
 
 LEVELS := dpd_chain huila_dpd
-STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route final
-TWO_CORNER_STAGES := cts global_route detail_route final
+STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route eco final
+TWO_CORNER_STAGES := cts global_route detail_route eco final
 
 # libraries
 LIB_DIR := $(PLATFORM)/lib/NLDM
@@ -113,7 +113,7 @@ $(2)-$(1): $(BUILD)/$(1)/$(2).odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,$(BUILD)/$(level)/synth.v)))
 $(foreach level,$(LEVELS),$(foreach pair,pdn:floorplan scan_swap:pdn global_place:scan_swap scan_stitch:global_place detail_place:scan_stitch \
-	cts:detail_place global_route:cts detail_route:global_route final:detail_route,\
+	cts:detail_place global_route:cts detail_route:global_route eco:detail_route final:eco,\
 	$(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(pair))),$(BUILD)/$(level)/$(word 2,$(subst :, ,$(pair))).odb))))
 
 .PHONY: place-dpd_chain place-huila_dpd
@@ -155,6 +155,16 @@ picture-$(1): $(BUILD)/$(1)/final.odb
 	$(KLAYOUT_PYTHON) flow/picture.py doc/layout_$(1).png $(BUILD)/$(1)/final.def $(CELL_LEFS) $$(LEFS_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
+
+# supply feed points of both sign-off configurations, from the routed layouts:
+# micro-bumps at the top, and the top's M7 straps over the partition
+BUMP_PITCH := 30
+.PHONY: power-sources
+power-sources: $(BUILD)/dpd_chain/final.odb $(BUILD)/huila_dpd/final.odb
+	$(PYTHON) flow/power_sources.py partition --top-def $(BUILD)/huila_dpd/final.def \
+		--partition-def $(BUILD)/dpd_chain/final.def --instance u_chain4 --config signoff/dpd_chain.toml
+	$(PYTHON) flow/power_sources.py top --top-def $(BUILD)/huila_dpd/final.def --pitch $(BUMP_PITCH) \
+		--config signoff/huila_dpd.toml
 
 # partition views for the top, one session a corner
 CORNERS := SS TT FF
@@ -485,3 +495,34 @@ signoff: route-dpd_chain route-huila_dpd
 	$(SIGNOFF) run signoff/huila_dpd.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	exit $$status
+
+# hand-off views for chip integration, one folder a level: GDS, abstract LEF,
+# Liberty at each corner (one session a corner), netlist, parasitics, and the
+# constraints of both modes written out flat
+HANDOFF := $(BUILD)/handoff
+VIEW_LIBS_dpd_chain_SS := $(call cell_libs,SS) $(SRAM_LIBS)
+VIEW_LIBS_dpd_chain_TT := $(call cell_libs,TT) $(SRAM_LIBS)
+VIEW_LIBS_dpd_chain_FF := $(call cell_libs,FF) $(SRAM_LIBS)
+VIEW_LIBS_huila_dpd_SS := $(call cell_libs,SS) $(BUILD)/dpd_chain/abstract/dpd_chain_SS.lib
+VIEW_LIBS_huila_dpd_TT := $(call cell_libs,TT) $(BUILD)/dpd_chain/abstract/dpd_chain_TT.lib
+VIEW_LIBS_huila_dpd_FF := $(call cell_libs,FF) $(BUILD)/dpd_chain/abstract/dpd_chain_FF.lib
+
+$(HANDOFF)/%/SHA256SUMS: $(BUILD)/%/final.gds $(CHECKS_DIR)/parasitics/%.spef flow/handoff.tcl $(BLOCK_LIB)
+	@echo "$*: hand-off views"
+	@rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*/logs
+	@for corner in $(CORNERS); do \
+		case $$corner in SS) libs="$(VIEW_LIBS_$*_SS)";; TT) libs="$(VIEW_LIBS_$*_TT)";; FF) libs="$(VIEW_LIBS_$*_FF)";; esac; \
+		$(call PNR_ENV,$*) SLOW_LIBS="$$libs" CORNER=$$corner VIEWS=$(HANDOFF)/$* \
+		$(PNR) flow/handoff.tcl > $(HANDOFF)/$*/logs/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$*/logs/$$corner.log; exit 1; }; \
+	done
+	@for mode in func shift; do \
+		$(call PNR_ENV,$*) SDC=constraints/$*.$$mode.sdc CORNER=SS MODE=$$mode VIEWS=$(HANDOFF)/$* \
+		$(PNR) flow/handoff.tcl > $(HANDOFF)/$*/logs/$$mode.log 2>&1 || { tail -20 $(HANDOFF)/$*/logs/$$mode.log; exit 1; }; \
+	done
+	@cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/$*.gds
+	@cp $(BUILD)/$*/final.v $(HANDOFF)/$*/$*.v
+	@cp $(CHECKS_DIR)/parasitics/$*.spef $(HANDOFF)/$*/$*.spef
+	@cd $(HANDOFF)/$* && sha256sum *.* > SHA256SUMS && ls
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/SHA256SUMS)

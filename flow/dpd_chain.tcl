@@ -4,6 +4,8 @@ set utilization 0.52
 set aspect [expr {126.0 / 136.0}]
 set placement_growth 1.06
 set core_margin 1.08
+# the outline derived at RTL freeze, kept for later netlists and ECOs
+set frozen_core {144.936 134.460}
 set site asap7sc7p5t
 
 # five SRAMs stand upright along the south edge, opposite the pins. Those in
@@ -67,3 +69,6 @@ set loop_slack 200
 
 # routing and fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# hold on the extracted routes, repaired by a routed ECO
+set eco_hold_margin 5

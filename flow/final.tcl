@@ -1,6 +1,6 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-load_design detail_route
+load_design eco
 
 # the database and DEF go out before extraction, which drops the router's patches
 save_stage final

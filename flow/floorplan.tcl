@@ -35,10 +35,14 @@ if {$role eq "partition"} {
 
     set core_width [expr {$site_width * ceil(sqrt($core_area / $aspect) / $site_width)}]
     set core_height [expr {2 * $row_height * ceil($core_width * $aspect / (2 * $row_height))}]
+    set out [open $results/outline.rpt w]
+    puts $out [format "derived core %.3f x %.3f um" $core_width $core_height]
+    if {[info exists frozen_core]} {
+        lassign $frozen_core core_width core_height
+    }
     set die_width [expr {$core_width + 2 * $core_margin}]
     set die_height [expr {$core_height + 2 * $core_margin}]
 
-    set out [open $results/outline.rpt w]
     puts $out [format "synthesized cells %.1f um2" $cell_area]
     puts $out [format "scan flops %.1f um2" $scan_growth]
     puts $out [format "placement growth %.2f" $placement_growth]

@@ -49,7 +49,11 @@ set clock_skew 25
 # partitions keep their clock pins on the tree, which balances the top's
 # registers to the insertion delay in their views
 set clock_pins_on_leaves {}
-set hold_margin 10
+# routing moves the spine inputs by up to 12 ps at the fast corner
+set hold_margin 20
 
 # routing and fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# hold on the extracted routes, repaired by a routed ECO
+set eco_hold_margin 5
