@@ -1313,6 +1313,25 @@ module dpd_chain_tb;
     const_i = 0;
     const_q = 0;
     wait_cycles(40);
+
+    // top fraction of bin 14 against full-scale opposed feedback
+    // The split update of entry b + 1 then exceeds the 14-bit range (dB.I near
+    // 9400 at MU 0), which the random traffic above seldom reaches.
+    set_ctrl(1, 0);
+    const_i = 22434;
+    const_q = 22434;
+    fb_mode = FB_FORCE;
+    fb_valid = 0;
+    wait_cycles(40);
+    fb_valid = 1;
+    fb_i = 14'h2000;
+    fb_q = 14'h2000;
+    cycle();
+    fb_valid = 0;
+    wait_cycles(20);
+    check_tables();
+    fb_mode = FB_PA;
+
     sample_mode = SAMPLES_OFF;
     wait_cycles(16);
     tdd_tx_on = 0;
