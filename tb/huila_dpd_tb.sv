@@ -148,6 +148,8 @@ module huila_dpd_tb;
   int tx_change_cycle[8];
   int tx_next_low[8];
   int tx_next_high[8];
+  int tx_other_i[8];
+  int tx_other_q[8];
 
   // feedback streams
   int fb_mode[2];
@@ -156,6 +158,8 @@ module huila_dpd_tb;
   real pa_gain_i[2];
   real pa_gain_q[2];
   real pa_comp[2];
+  int fb_const_i[2];
+  int fb_const_q[2];
 
   // beam and reset requests from the tests
   typedef struct {
@@ -277,6 +281,10 @@ module huila_dpd_tb;
       tx_phase[c] = -tx_phase[c];
       i = tx_phase[c] > 0.0 ? 32767 - rand_range(0, tx_amp_low[c]) : -32768 + rand_range(0, tx_amp_low[c]);
       q = tx_phase[c] > 0.0 ? 32767 - rand_range(0, tx_amp_low[c]) : -32768 + rand_range(0, tx_amp_low[c]);
+    end else if (tx_mode[c] == 7) begin
+      tx_phase[c] = -tx_phase[c];
+      i = tx_phase[c] > 0.0 ? tx_amp_low[c] : tx_other_i[c];
+      q = tx_phase[c] > 0.0 ? tx_amp_high[c] : tx_other_q[c];
     end else begin
       magnitude = real'(tx_amp_low[c]) + rand_real() * real'(tx_amp_high[c] - tx_amp_low[c]);
       tx_phase[c] += 0.3 + 2.0 * rand_real();
@@ -366,6 +374,10 @@ module huila_dpd_tb;
       end else if (fb_mode[s] == 2 && cycle >= fb_delay[s] && din_hist_valid[c][source]) begin
         valid = 1;
         observe(s, din_hist_i[c][source], din_hist_q[c][source], i, q);
+      end else if (fb_mode[s] == 3) begin
+        valid = 1;
+        i = fb_const_i[s];
+        q = fb_const_q[s];
       end
       if (fb_mode[s] == 0) begin
         i = 0;
@@ -1244,6 +1256,29 @@ module huila_dpd_tb;
       for (int e = 0; e < 16; e += 5)
         chain_check(c, 12'h800 + 32 * 40 + e);
     end
+
+    // odd lower set with odd weights on every chain, loaded then written back
+    for (int c = 0; c < 8; c++)
+      load_sets(c, 42, 1);
+    for (int c = 0; c < 8; c++)
+      beam(c, 16 * 41 + 2 * c + 1);
+    strobe();
+    beam_gap(64);
+    wait_beam_plan();
+    wait_switches();
+    for (int c = 0; c < 8; c++)
+      check_wtable(c);
+    for (int c = 0; c < 8; c++)
+      beam(c, 16 * 41 + 15 - 2 * c);
+    strobe();
+    beam_gap(64);
+    wait_beam_plan();
+    wait_switches();
+    for (int c = 0; c < 8; c++) begin
+      check_wtable(c);
+      check_set(c, 41);
+      check_set(c, 42);
+    end
   endtask
 
   task automatic test_ahb();
@@ -1620,6 +1655,7 @@ module huila_dpd_tb;
 
   // rotated observation path
   task automatic test_loop();
+    int capture_pairs[5] = '{0, 1, 255, 256, 511};
     real first;
     real last;
 
@@ -1689,6 +1725,42 @@ module huila_dpd_tb;
     end
     fb_mode[0] = 0;
     fb_mode[1] = 0;
+
+    // tap 1 updates beyond the negative limit on chain 0
+    // x(n - 1) sits at the top fraction of bin 14 and x(n) at full scale
+    // against the largest feedback, so the Q update of the upper entry comes
+    // to about -11000 before the clamp.
+    configure_chain(0, 32'h01, 10);
+    route(0, 0, 1.0, 0.0);
+    fb_const_i[0] = 8191;
+    fb_const_q[0] = 8191;
+    fb_mode[0] = 3;
+    tx_other_i[0] = -32768;
+    tx_other_q[0] = -32768;
+    tx_phase[0] = 1.0;
+    slot_start(8'h01, 16, 7, 100, 22434, -22434);
+    wait_cycles(80);
+    slot_end(8'h01, 0);
+    fb_mode[0] = 0;
+    wait_clocks_off(8'hff);
+    check_wtable(0);
+
+    // captures on the chains that no enabled stream feeds, stream 1 naming
+    // chain 6 while disabled
+    top_write(TOP_FB_ROUTE, 32'h68);
+    fb_const_i[1] = 3000;
+    fb_const_q[1] = -3000;
+    fb_mode[1] = 3;
+    for (int c = 1; c < 8; c++)
+      chain_write(c, 12'h002, 1);
+    wait_cycles(530);
+    for (int c = 1; c < 8; c++)
+      foreach (capture_pairs[n]) begin
+        chain_check(c, 12'h400 + 2 * capture_pairs[n]);
+        chain_check(c, 12'h401 + 2 * capture_pairs[n]);
+      end
+    fb_mode[1] = 0;
+    wait_clocks_off(8'hff);
   endtask
 
   // loop error with the path's phase taken out
