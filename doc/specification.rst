@@ -585,6 +585,17 @@ pins facing the logic, the history buffer in the middle, nearest the
 adaptation datapath. Port registers and the apply datapath lie along the pin
 edge, and the working tables with the update loop in the centre.
 
+The power grid of the partition has M1 and M2 rails along the rows, M5
+straps every 2.7 um and M6 straps every 5.4 um, each a VDD and VSS pair. The
+M5 pitch is half the M6 pitch because the history register file draws its
+whole current through 45 supply bars 8.4 um long, and each bar must meet three
+straps. The SRAMs' M4 bars join the M5 straps above them. At the top, M7
+straps every 10.8 um cross the partitions and meet their M6 straps, under an
+M8 and M9 mesh of 1.6 um straps every 6 um. The mesh is fed by micro-bumps on
+a 30 um checkerboard, VDD and VSS alternating, each a 16 um pad over the M9
+straps of its rail. The static drop of 3% is shared as 1% inside the
+partition and 2% at the top.
+
 The outline is derived from the measured cell area at 52% utilization:
 
 .. list-table::
@@ -600,14 +611,14 @@ The outline is derived from the measured cell area at 52% utilization:
      - 5,631.2 um2 in all
    * - SRAMs (2 x 1,404.5, 2 x 702.2, 1 x 280.9)
      - 4,494.3 um2
-   * - partition core at 52%
-     - 144.99 x 134.46 um
+   * - partition core at 52%, on the site and row grid
+     - 144.94 x 134.46 um
    * - partition outline with a 1.08 um margin
-     - 147.15 x 136.62 um, ``die_area_um2`` 20,096
+     - 147.10 x 136.62 um, ``die_area_um2`` 20,096
    * - top core width: 4 partitions, 3 channels of 10 um, 2 margins of 2.16 um
-     - 622.94 um
+     - 622.73 um
    * - top outline at 2:1
-     - 625.10 x 312.66 um, ``die_area_um2`` 195,377
+     - 624.89 x 312.66 um, ``die_area_um2`` 195,377
    * - spine between the rows
      - 32.94 um
 
@@ -647,10 +658,17 @@ In shift mode both levels take 55% of the 10 ns period outside.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``fe39a5f``, the last change to ``rtl/``. The
-outline above joins the limits as ``die_area_um2`` of 20,096 um2 for
-``dpd_chain`` and 195,377 um2 for ``huila_dpd``. From here on a functional
-change is made as an ECO on the routed database, with its RTL change as a
-patch. The saturating accumulate is the first such ECO, and its headroom on
-the routed base is 216.9 ps of loop slack at SS, with 156 um2 (tap 0) and
-194 um2 (tap 1) of free sites within 3 um of the accumulators.
+The RTL was first frozen at commit ``fe39a5f``. Two changes followed, both
+before the base revision's sign-off. Commit ``4a23605`` corrects the history
+read, which judged freshness with the age of the cycle after the one that the
+rule names and so trained on one sample after every clear. Commit ``957feab``
+keeps the four accumulate sums of each tap as named nets for the
+saturating-accumulate ECO, which changes no function. The RTL is frozen at
+``957feab``.
+
+The outline stays at the size derived at the first freeze, and the flow holds
+the partition core at 144.936 x 134.460 um whatever the netlist's area. The
+limits carry ``die_area_um2`` of 20,096 um2 for ``dpd_chain`` and 195,377 um2
+for ``huila_dpd``. From here on a functional change is made as an ECO on the
+routed database, with its RTL change as a patch. The saturating accumulate is
+the first such ECO.

@@ -1,22 +1,22 @@
 name,figure,value
-dpd_chain,bench_cycles,14981
+dpd_chain,bench_cycles,14979
 dpd_chain,bench_feedback_latency_cycles,8
 dpd_chain,bench_idle_clocked_cycles,0
-dpd_chain,bench_idle_from_ns,420
-dpd_chain,bench_idle_to_ns,6072
+dpd_chain,bench_idle_from_ns,421
+dpd_chain,bench_idle_to_ns,6073
 dpd_chain,bench_throughput_pct,100
-dpd_chain,cell_area_um2,5617.75
+dpd_chain,cell_area_um2,5598.79
 dpd_chain,core_area_um2,19488.1
 dpd_chain,die_area_um2,20096.3
 dpd_chain,excepted_endpoints,0
 dpd_chain,exceptions,1
-dpd_chain,hold_slack_ns,0.017948
+dpd_chain,hold_slack_ns,0.017863
 dpd_chain,period_ns,0.941176
-dpd_chain,power_mw,53.6662
-dpd_chain,setup_slack_ns,0.021663
-dpd_chain,synth_cells,35987
-dpd_chain,timed_endpoints,22720
-dpd_chain,wire_length_um,253142
+dpd_chain,power_mw,53.9238
+dpd_chain,setup_slack_ns,0.020264
+dpd_chain,synth_cells,35621
+dpd_chain,timed_endpoints,22715
+dpd_chain,wire_length_um,260538
 huila_dpd,bench_cycles,11275
 huila_dpd,bench_idle_from_ns,343
 huila_dpd,bench_idle_to_ns,3169
