@@ -66,6 +66,8 @@ set hold_margin 20
 set loop_from {*ahead_*}
 set loop_to {*ahead_* *entries*}
 set loop_slack 200
+set eco_kept_nets {g_tap*.u_table.sum_*}
+set eco_kept_inverter INVx3_ASAP7_75t_L
 
 # routing and fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -9,6 +9,31 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# inverters that drive the nets a later ECO finds by name are kept, because
+# rebuffering would otherwise remove them and the name with them. They take a
+# stronger size first, since repair can no longer size them.
+if {[info exists eco_kept_nets]} {
+    set kept 0
+    foreach net [$block getNets] {
+        if {![string match $eco_kept_nets [$net getName]]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] || ![string match INV* [[$inst getMaster] getName]]} {
+                continue
+            }
+            $inst swapMaster [$db findMaster $eco_kept_inverter]
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "eco drivers kept $kept"
+    if {$kept == 0} {
+        error "no net matches $eco_kept_nets"
+    }
+}
+
 set row_height [expr {[[$db findMaster TAPCELL_ASAP7_75t_R] getHeight] / double($dbu)}]
 set site_width 0.054
 

@@ -29,6 +29,9 @@ set strap_pitch 5.4
 set m5_pitch 5.4
 set m6_offset 0.2
 set mesh_m7_pitch 10.8
+# one block and one channel, and the block's middle less half a pair
+set block_m7_pitch 157.104
+set block_m7_offset 75.22
 set mesh_pitch 6.0
 set mesh_spacing 1.0
 

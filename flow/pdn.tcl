@@ -26,6 +26,9 @@ if {$role eq "partition"} {
 } else {
     # M7 straps cross the blocks and meet their M6 straps, under an M8 and M9 mesh.
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $mesh_m7_pitch -offset 2.0
+    # a block's current enters its M6 straps at their middle, where its history
+    # register file also lies, so one more pair crosses each block there.
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $block_m7_pitch -offset $block_m7_offset -starts_with POWER
     add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.0
     add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.0
     # default vias between M6 and M7, and between M8 and M9, break the via spacing rules.
