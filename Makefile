@@ -162,9 +162,9 @@ BUMP_PITCH := 30
 .PHONY: power-sources
 power-sources: $(BUILD)/dpd_chain/final.odb $(BUILD)/huila_dpd/final.odb
 	$(PYTHON) flow/power_sources.py partition --top-def $(BUILD)/huila_dpd/final.def \
-		--partition-def $(BUILD)/dpd_chain/final.def --instance u_chain4 --config signoff/dpd_chain.toml
+		--partition-def $(BUILD)/dpd_chain/final.def --instance u_chain4 --config signoff/dpd_chain.common.toml
 	$(PYTHON) flow/power_sources.py top --top-def $(BUILD)/huila_dpd/final.def --pitch $(BUMP_PITCH) \
-		--config signoff/huila_dpd.toml
+		--config signoff/huila_dpd.common.toml
 
 # partition views for the top, one session a corner
 CORNERS := SS TT FF
@@ -526,3 +526,78 @@ $(HANDOFF)/%/SHA256SUMS: $(BUILD)/%/final.gds $(CHECKS_DIR)/parasitics/%.spef fl
 
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/SHA256SUMS)
+
+# saturating-accumulate ECO: the patch applied to a copy of the sources, the
+# copy synthesized for the equivalence check, the script run on the routed
+# partition, and the top streamed again with the changed partition
+ECO := $(BUILD)/eco
+ECO_SOURCES := rtl model tb macros
+$(ECO)/src.sum: eco/saturating_accumulate.patch $(foreach dir,$(ECO_SOURCES),$(wildcard $(dir)/*.* $(dir)/*/*.*)) FORCE
+	$(call stamp,eco sources)
+
+$(ECO)/src/applied: $(ECO)/src.sum
+	@rm -rf $(ECO)/src && mkdir -p $(ECO)/src
+	@cp -r $(ECO_SOURCES) $(ECO)/src/
+	@patch -s -d $(ECO)/src -p1 < eco/saturating_accumulate.patch
+	@mkdir -p $(ECO)/designs
+	@for level in $(LEVELS); do \
+		sed -E 's#"(rtl|model|tb|macros)/#"$(ECO)/src/\1/#' designs/$$level.json > $(ECO)/designs/$$level.json; \
+	done
+	@touch $@
+
+$(ECO)/dpd_chain/synth.v: $(ECO)/src/applied tools/synth.tcl constraints/dpd_chain.func.sdc $(CONSTRAINTS_dpd_chain)
+	@echo "dpd_chain: synthesis of the ECO sources"
+	@mkdir -p $(@D)
+	@SYNTH_TOP=dpd_chain SYNTH_RESULTS=$(@D) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(LIBS_dpd_chain)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_INCLUDE="$(ECO)/src/rtl" \
+	SYNTH_BLACKBOX= SYNTH_FILES="$(addprefix $(ECO)/src/,$(RTL_dpd_chain))" \
+	SYNTH_SDC=constraints/dpd_chain.func.sdc \
+	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+$(ECO)/dpd_chain/eco.sum: $(BUILD)/dpd_chain/final.odb eco/saturating_accumulate.tcl eco/sum_drivers.py flow/common.tcl flow/dpd_chain.tcl \
+		constraints/dpd_chain.func.sdc $(CONSTRAINTS_dpd_chain) $(LIBS_dpd_chain) $(LEFS_dpd_chain) $(FAST_LIBS_dpd_chain) FORCE
+	$(call stamp,eco $(THREADS))
+
+$(ECO)/dpd_chain/sum_drivers.tcl: $(BUILD)/dpd_chain/synth.v eco/sum_drivers.py
+	@mkdir -p $(@D)
+	@$(PYTHON) eco/sum_drivers.py $< $@
+
+$(ECO)/dpd_chain/final.odb: $(ECO)/dpd_chain/eco.sum $(ECO)/dpd_chain/synth.v $(ECO)/dpd_chain/sum_drivers.tcl
+	@echo "dpd_chain: saturating-accumulate ECO"
+	@$(call PNR_ENV,dpd_chain,final) RESULTS=$(ECO)/dpd_chain BASE=$(BUILD)/dpd_chain SUM_DRIVERS=$(ECO)/dpd_chain/sum_drivers.tcl \
+		$(PNR) eco/saturating_accumulate.tcl > $(ECO)/dpd_chain/eco.log 2>&1 || { grep -E 'Error|ERROR' $(ECO)/dpd_chain/eco.log | tail -20; exit 1; }
+	@cat $(ECO)/dpd_chain/final.rpt
+
+# stream a level's final DEF from a folder, with the GDS of the blocks it holds
+define stream_def
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+		--output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(3) --reference-dir $(1) > $(1)/stream.log
+	@GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(2) -rd in_def=$(1)/final.def \
+		-rd in_files="$(CELL_GDS) $(4)" -rd seal_file= -rd out_file=$(1)/final.gds \
+		-rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py >> $(1)/stream.log 2>&1 || { tail -20 $(1)/stream.log; exit 1; }
+endef
+
+$(ECO)/dpd_chain/final.gds: $(ECO)/dpd_chain/final.odb
+	@echo "dpd_chain: stream of the ECO"
+	$(call stream_def,$(ECO)/dpd_chain,dpd_chain,$(LEFS_dpd_chain),)
+
+$(ECO)/dpd_chain/abstract/dpd_chain.lib: $(ECO)/dpd_chain/final.odb flow/abstract.tcl
+	@echo "dpd_chain: abstract of the ECO"
+	@mkdir -p $(@D)
+	@for corner in $(CORNERS); do \
+		case $$corner in SS) libs="$(VIEW_LIBS_dpd_chain_SS)";; TT) libs="$(VIEW_LIBS_dpd_chain_TT)";; FF) libs="$(VIEW_LIBS_dpd_chain_FF)";; esac; \
+		$(call PNR_ENV,dpd_chain) RESULTS=$(ECO)/dpd_chain SLOW_LIBS="$$libs" CORNER=$$corner \
+		$(PNR) flow/abstract.tcl > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; \
+	done
+	@cp $(@D)/dpd_chain_SS.lib $@
+
+# the top's layout is the base revision's, with the changed partition inside
+$(ECO)/huila_dpd/final.gds: $(BUILD)/huila_dpd/final.odb $(ECO)/dpd_chain/final.gds
+	@echo "huila_dpd: stream with the ECO partition"
+	@mkdir -p $(@D)
+	@cp $(BUILD)/huila_dpd/final.def $(@D)/final.def
+	$(call stream_def,$(ECO)/huila_dpd,huila_dpd,$(BLOCK_LEF),$(ECO)/dpd_chain/final.gds)
+
+.PHONY: eco
+eco: $(ECO)/dpd_chain/final.gds $(ECO)/dpd_chain/abstract/dpd_chain.lib $(ECO)/huila_dpd/final.gds
