@@ -14,3 +14,7 @@ t04,huila_dpd,final,34.3,0.0,1.5,0,0,85.3% of core,M8 and M9 every 10 um; drop 3
 t05,huila_dpd,final,1.5,0.0,0.8,0,0,85.3% of core,M8 and M9 every 6 um; drop 2.30% with 45 mW a partition
 t06,huila_dpd,signoff,37.3,0.0,1.3,0,0,3971.7 um2 cells,sign-off s02 on t05: layout and timing checks and crossings pass; drop 0.44% without the partitions' power
 p07,dpd_chain,signoff,21.7,0.0,17.9,0,0,5617.7 um2 cells,sign-off s03 on the committed benches: 24 checks pass; static drop 1.0037% against 1% (dpd_chain_signoff_s03)
+p08,dpd_chain,final,6.0,0.0,18.2,5,0,52.2% of core,RTL with the freshness fix and named sums; M5 straps every 2.7 um; routed hold ECO stage; sum inverters kept; entry loop 194.1 ps
+p09,dpd_chain,signoff,11.6,0.0,17.8,5,0,5609.9 um2 cells,sign-off s04 on p08: SIGNOFF PASS; static drop 0.54%; both benches pass on the fixed RTL (dpd_chain_signoff_s04)
+t07,huila_dpd,final,24.3,0.0,19.4,1,0,85.3% of core,partition p08 inside; hold margin 20 ps and routed hold ECO (final hold from -8.2 to +19.4 ps); M7 pair across each partition's middle
+p10,dpd_chain,signoff,11.6,0.0,17.8,5,0,5609.9 um2 cells,s04 repeated on p08 with sign-off version 1.6d: SIGNOFF PASS with the same figures

@@ -5,18 +5,18 @@ dpd_chain,bench_idle_clocked_cycles,0
 dpd_chain,bench_idle_from_ns,421
 dpd_chain,bench_idle_to_ns,6073
 dpd_chain,bench_throughput_pct,100
-dpd_chain,cell_area_um2,5598.79
+dpd_chain,cell_area_um2,5609.93
 dpd_chain,core_area_um2,19488.1
 dpd_chain,die_area_um2,20096.3
 dpd_chain,excepted_endpoints,0
 dpd_chain,exceptions,1
-dpd_chain,hold_slack_ns,0.017863
+dpd_chain,hold_slack_ns,0.017761
 dpd_chain,period_ns,0.941176
-dpd_chain,power_mw,53.9238
-dpd_chain,setup_slack_ns,0.020264
+dpd_chain,power_mw,54.1267
+dpd_chain,setup_slack_ns,0.011626
 dpd_chain,synth_cells,35621
 dpd_chain,timed_endpoints,22715
-dpd_chain,wire_length_um,260538
+dpd_chain,wire_length_um,261856
 huila_dpd,bench_cycles,11275
 huila_dpd,bench_idle_from_ns,343
 huila_dpd,bench_idle_to_ns,3169
@@ -25,16 +25,16 @@ huila_dpd,bench_latency_spread_cycles,0
 huila_dpd,bench_throughput_pct,100
 huila_dpd,bench_workload_from_ns,916
 huila_dpd,bench_workload_to_ns,7886
-huila_dpd,cell_area_um2,3971.65
+huila_dpd,cell_area_um2,3939.78
 huila_dpd,core_area_um2,193357
 huila_dpd,die_area_um2,195377
 huila_dpd,excepted_endpoints,590
 huila_dpd,exceptions,7
-huila_dpd,hold_slack_ns,0.001291
+huila_dpd,hold_slack_ns,0.018887
 huila_dpd,max_delays_ns,10.9412
 huila_dpd,period_ns,0.941176
-huila_dpd,power_mw,15.2369
-huila_dpd,setup_slack_ns,0.03726
-huila_dpd,synth_cells,19928
+huila_dpd,power_mw,448.61
+huila_dpd,setup_slack_ns,0.033042
+huila_dpd,synth_cells,19399
 huila_dpd,timed_endpoints,18955
-huila_dpd,wire_length_um,417220
+huila_dpd,wire_length_um,420908
