@@ -554,18 +554,16 @@ $(ECO)/dpd_chain/synth.v: $(ECO)/src/applied tools/synth.tcl constraints/dpd_cha
 	SYNTH_SDC=constraints/dpd_chain.func.sdc \
 	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
-$(ECO)/dpd_chain/eco.sum: $(BUILD)/dpd_chain/final.odb eco/saturating_accumulate.tcl eco/sum_drivers.py flow/common.tcl flow/dpd_chain.tcl \
+$(ECO)/dpd_chain/eco.sum: $(BUILD)/dpd_chain/final.odb eco/saturating_accumulate.tcl eco/finish.tcl flow/common.tcl flow/dpd_chain.tcl \
 		constraints/dpd_chain.func.sdc $(CONSTRAINTS_dpd_chain) $(LIBS_dpd_chain) $(LEFS_dpd_chain) $(FAST_LIBS_dpd_chain) FORCE
 	$(call stamp,eco $(THREADS))
 
-$(ECO)/dpd_chain/sum_drivers.tcl: $(BUILD)/dpd_chain/synth.v eco/sum_drivers.py
-	@mkdir -p $(@D)
-	@$(PYTHON) eco/sum_drivers.py $< $@
-
-$(ECO)/dpd_chain/final.odb: $(ECO)/dpd_chain/eco.sum $(ECO)/dpd_chain/synth.v $(ECO)/dpd_chain/sum_drivers.tcl
+$(ECO)/dpd_chain/final.odb: $(ECO)/dpd_chain/eco.sum $(ECO)/dpd_chain/synth.v
 	@echo "dpd_chain: saturating-accumulate ECO"
-	@$(call PNR_ENV,dpd_chain,final) RESULTS=$(ECO)/dpd_chain BASE=$(BUILD)/dpd_chain SUM_DRIVERS=$(ECO)/dpd_chain/sum_drivers.tcl \
+	@$(call PNR_ENV,dpd_chain,final) RESULTS=$(ECO)/dpd_chain BASE=$(BUILD)/dpd_chain \
 		$(PNR) eco/saturating_accumulate.tcl > $(ECO)/dpd_chain/eco.log 2>&1 || { grep -E 'Error|ERROR' $(ECO)/dpd_chain/eco.log | tail -20; exit 1; }
+	@$(call PNR_ENV,dpd_chain,final) RESULTS=$(ECO)/dpd_chain \
+		$(PNR) eco/finish.tcl > $(ECO)/dpd_chain/finish.log 2>&1 || { grep -E 'Error|ERROR' $(ECO)/dpd_chain/finish.log | tail -20; exit 1; }
 	@cat $(ECO)/dpd_chain/final.rpt
 
 # stream a level's final DEF from a folder, with the GDS of the blocks it holds

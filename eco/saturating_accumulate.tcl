@@ -30,17 +30,12 @@ proc net_pins {} {
     return $pins
 }
 
-# repair in the layout may rename a sum's net, so a sum is found by its driver
-source $::env(SUM_DRIVERS)
+# the sums keep their names through synthesis and repair, though repair may
+# remap the gate that drives one
 proc sum_net {name} {
-    lassign [dict get $::sum_drivers $name] cell pin
-    set inst [[ord::get_db_block] findInst $cell]
-    if {$inst eq "NULL"} {
-        error "no cell $cell, which drives $name"
-    }
-    set net [[$inst findITerm $pin] getNet]
+    set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} {
-        error "$cell/$pin drives nothing"
+        error "no net $name"
     }
     return $net
 }
@@ -118,34 +113,38 @@ foreach tap {0 1} {
             set delta_sign_n [register_output "u_adapt.g_tap\[$tap\].delta_f6\[$lane\]\[13\]\$_DFF_P_"]
             set sum_sign [sum_net "$prefix.sum_$port\[$top\]"]
             set place [driver_location $sum_sign]
+            set first [llength $added]
 
-            set positive [odb::dbNet_create $block "${stem}_positive"]
-            set positive_n [odb::dbNet_create $block "${stem}_positive_n"]
-            set negative [odb::dbNet_create $block "${stem}_negative"]
-            set negative_n [odb::dbNet_create $block "${stem}_negative_n"]
-            set signs [dict create A $entry_sign_n B $delta_sign_n C $sum_sign]
-            lappend added [add_cell AND3x4_ASAP7_75t_L ${stem}_and [dict merge $signs [dict create Y $positive]]]
-            lappend added [add_cell NAND3x1_ASAP7_75t_L ${stem}_nand [dict merge $signs [dict create Y $positive_n]]]
-            lappend added [add_cell NOR3x1_ASAP7_75t_L ${stem}_nor [dict merge $signs [dict create Y $negative]]]
-            lappend added [add_cell OR3x4_ASAP7_75t_L ${stem}_or [dict merge $signs [dict create Y $negative_n]]]
+            # overflow terms from the registered signs alone, ready long before the sum
+            set both_positive [odb::dbNet_create $block "${stem}_both_positive"]
+            set both_positive_n [odb::dbNet_create $block "${stem}_both_positive_n"]
+            set both_negative [odb::dbNet_create $block "${stem}_both_negative"]
+            set both_negative_n [odb::dbNet_create $block "${stem}_both_negative_n"]
+            set signs [dict create A $entry_sign_n B $delta_sign_n]
+            lappend added [add_cell AND2x2_ASAP7_75t_R ${stem}_and [dict merge $signs [dict create Y $both_positive]]]
+            lappend added [add_cell NAND2x1_ASAP7_75t_R ${stem}_nand [dict merge $signs [dict create Y $both_positive_n]]]
+            lappend added [add_cell NOR2x1_ASAP7_75t_R ${stem}_nor [dict merge $signs [dict create Y $both_negative]]]
+            lappend added [add_cell OR2x2_ASAP7_75t_R ${stem}_or [dict merge $signs [dict create Y $both_negative_n]]]
 
-            # bits below the sign are forced to 1 on a positive and to 0 on a negative overflow
+            # the sum's sign arrives last, so it passes one buffer and one gate
+            set saturated_sign [split_loads $sum_sign "${stem}_out$top"]
+            set sign [odb::dbNet_create $block "${stem}_sign_buffered"]
+            lappend added [add_cell BUFx6f_ASAP7_75t_SL ${stem}_sign [dict create A $sum_sign Y $sign]]
+
+            # bit = sum.!both_negative + sum.sign + sign.both_positive: all ones on a
+            # positive overflow, all zeros on a negative one, the sum otherwise
             for {set bit [expr {14 * $part}]} {$bit < $top} {incr bit} {
                 set sum [sum_net "$prefix.sum_$port\[$bit\]"]
-                set saturated [split_loads $sum "${stem}_bit$bit"]
-                lappend added [add_cell OA21x2_ASAP7_75t_L ${stem}_bit$bit [dict create A1 $sum A2 $positive B $negative_n Y $saturated]]
+                set saturated [split_loads $sum "${stem}_out$bit"]
+                lappend added [add_cell AO222x2_ASAP7_75t_SL ${stem}_bit$bit \
+                    [dict create A1 $sum A2 $both_negative_n B1 $sum B2 $sign C1 $sign C2 $both_positive Y $saturated]]
             }
 
-            # the sign is forced to 0 on a positive and to 1 on a negative overflow
-            set saturated [split_loads $sum_sign "${stem}_bit$top"]
-            foreach cell {and nand nor or} {
-                set iterm [[$block findInst ${stem}_$cell] findITerm C]
-                $iterm disconnect
-                $iterm connect $sum_sign
-            }
-            lappend added [add_cell OA21x2_ASAP7_75t_L ${stem}_bit$top [dict create A1 $sum_sign A2 $negative B $positive_n Y $saturated]]
+            # sign = both_negative + sign.!both_positive
+            lappend added [add_cell AO21x2_ASAP7_75t_SL ${stem}_bit$top \
+                [dict create A1 $sign A2 $both_positive_n B $both_negative Y $saturated_sign]]
 
-            foreach inst [lrange $added end-17 end] {
+            foreach inst [lrange $added $first end] {
                 $inst setLocation {*}$place
                 $inst setPlacementStatus PLACED
             }
@@ -197,16 +196,63 @@ global_connect
 check_supplies
 check_placement
 
-# the database and DEF go out before extraction, which drops the router's patches
-report_stage eco
-save_stage final
-write_verilog $results/final.v
+save_stage eco_route
 
+# the sums' lower bits now wait for the sign, and the gates after them were
+# sized for an early bit. Gates on failing paths take the SLVT flavour, whose
+# layout differs only in the threshold implant, so no wire changes. The list
+# is written here and applied to the routed database by the next step, since
+# the extraction below changes the database in memory.
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $results/final.timing
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $results/final.timing
-report_stage final
-set out [open $results/final.rpt a]
-puts $out [report_port_skew]
+set swaps [dict create]
+set swap_margin 10
+proc faster_master {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} faster]} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster $faster]
+    if {$master eq "NULL"} {
+        return ""
+    }
+    return $master
+}
+foreach registers {0 1} {
+    for {set round 0} {$round < 8} {incr round} {
+        set changed 0
+        set ends [find_timing_paths -path_delay max -slack_max $swap_margin -group_path_count 5000 -endpoint_path_count 1]
+        foreach end $ends {
+            foreach pin [[$end path] pins] {
+                set name [get_full_name [get_cells -of_objects $pin]]
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || [string match clk* $name]} {
+                    continue
+                }
+                set kind [[$inst getMaster] getName]
+                if {[string match ICG* $kind] || ([string match SDF* $kind] && !$registers)} {
+                    continue
+                }
+                set master [faster_master $inst]
+                if {$master eq ""} {
+                    continue
+                }
+                $inst swapMaster $master
+                dict set swaps $name [$master getName]
+                incr changed
+            }
+        }
+        puts "swap round $registers.$round: [llength $ends] endpoints under $swap_margin ps, $changed cells swapped"
+        if {$changed == 0} {
+            break
+        }
+    }
+}
+puts "eco cells swapped [dict size $swaps]"
+puts [format "setup_wns_ps %.1f after swaps" [worst_slack -max]]
+puts [format "hold_wns_ps %.1f after swaps" [worst_slack -min]]
+set out [open $results/vt_swaps.tcl w]
+dict for {name master} $swaps {
+    puts $out [list swap $name $master]
+}
 close $out
