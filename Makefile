@@ -486,13 +486,15 @@ check-own-fast: $(foreach check,$(CHECKS_FAST),check-$(check))
 check-own-slow: $(foreach check,$(CHECKS_SLOW),check-$(check))
 check-own-fails: $(foreach check,$(CHECKS_FAST) $(CHECKS_SLOW),check-$(check)-fails)
 
-# every level from a clean checkout to GDS, then sign-off and the own checks;
+# every level and the ECO revision from a clean checkout to GDS, then sign-off and the own checks;
 # each step runs even when an earlier one fails, and any failure fails the target
 .PHONY: signoff
-signoff: route-dpd_chain route-huila_dpd
+signoff: route-dpd_chain route-huila_dpd eco
 	@status=0; \
 	$(SIGNOFF) run signoff/dpd_chain.toml -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/huila_dpd.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/dpd_chain_eco.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/huila_dpd_eco.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	exit $$status
 
@@ -525,7 +527,7 @@ $(HANDOFF)/%/SHA256SUMS: $(BUILD)/%/final.gds $(CHECKS_DIR)/parasitics/%.spef fl
 	@cd $(HANDOFF)/$* && sha256sum *.* > SHA256SUMS && ls
 
 .PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/SHA256SUMS)
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/SHA256SUMS) handoff-eco
 
 # saturating-accumulate ECO: the patch applied to a copy of the sources, the
 # copy synthesized for the equivalence check, the script run on the routed
@@ -599,3 +601,23 @@ $(ECO)/huila_dpd/final.gds: $(BUILD)/huila_dpd/final.odb $(ECO)/dpd_chain/final.
 
 .PHONY: eco
 eco: $(ECO)/dpd_chain/final.gds $(ECO)/dpd_chain/abstract/dpd_chain.lib $(ECO)/huila_dpd/final.gds
+
+# the ECO revision: the changed partition's layout, netlist, parasitics and
+# views, and the top's GDS with it; the constraints are the base revision's
+$(CHECKS_DIR)/parasitics/eco_dpd_chain.spef: $(ECO)/dpd_chain/final.gds checks/extract.tcl
+	@mkdir -p $(@D)
+	@LEFS="$(LEFS_dpd_chain)" DEF=$(ECO)/dpd_chain/final.def SPEF=$@ timeout 1200 $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) checks/extract.tcl > $(@D)/eco_dpd_chain.log 2>&1 \
+		|| { rm -f $@; echo "FAIL parasitics_eco_dpd_chain: extraction failed, see $(@D)/eco_dpd_chain.log"; exit 1; }
+
+$(HANDOFF)/eco/SHA256SUMS: $(ECO)/dpd_chain/abstract/dpd_chain.lib $(ECO)/huila_dpd/final.gds $(CHECKS_DIR)/parasitics/eco_dpd_chain.spef
+	@echo "ECO revision: hand-off views"
+	@rm -rf $(HANDOFF)/eco && mkdir -p $(HANDOFF)/eco
+	@cp $(ECO)/dpd_chain/final.gds $(HANDOFF)/eco/dpd_chain.gds
+	@cp $(ECO)/dpd_chain/final.v $(HANDOFF)/eco/dpd_chain.v
+	@cp $(CHECKS_DIR)/parasitics/eco_dpd_chain.spef $(HANDOFF)/eco/dpd_chain.spef
+	@cp $(ECO)/dpd_chain/abstract/dpd_chain.lef $(ECO)/dpd_chain/abstract/dpd_chain_*.lib $(HANDOFF)/eco/
+	@cp $(ECO)/huila_dpd/final.gds $(HANDOFF)/eco/huila_dpd.gds
+	@cd $(HANDOFF)/eco && sha256sum *.* > SHA256SUMS && ls
+
+.PHONY: handoff-eco
+handoff-eco: $(HANDOFF)/eco/SHA256SUMS

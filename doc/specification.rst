@@ -591,7 +591,9 @@ M5 pitch is half the M6 pitch because the history register file draws its
 whole current through 45 supply bars 8.4 um long, and each bar must meet three
 straps. The SRAMs' M4 bars join the M5 straps above them. At the top, M7
 straps every 10.8 um cross the partitions and meet their M6 straps, under an
-M8 and M9 mesh of 1.6 um straps every 6 um. The mesh is fed by micro-bumps on
+M8 and M9 mesh of 1.6 um straps every 6 um. One more M7 pair crosses the
+middle of each partition, 75.22 um from its west edge, where the register
+file lies and most of the partition's current enters its M6 straps. The mesh is fed by micro-bumps on
 a 30 um checkerboard, VDD and VSS alternating, each a 16 um pad over the M9
 straps of its rail. The static drop of 3% is shared as 1% inside the
 partition and 2% at the top.
@@ -672,3 +674,45 @@ limits carry ``die_area_um2`` of 20,096 um2 for ``dpd_chain`` and 195,377 um2
 for ``huila_dpd``. From here on a functional change is made as an ECO on the
 routed database, with its RTL change as a patch. The saturating accumulate is
 the first such ECO.
+
+Saturating accumulate
+---------------------
+
+The second revision changes one rule of the working tables. The accumulate
+saturates at full scale instead of wrapping::
+
+    T_k[e] = clamp(T_k[e] + delta, -8192, 8191)   (I and Q alike)
+
+Both revisions ship. The change is made as an ECO on the routed base
+revision. Its RTL and reference-model change is a patch that make applies to
+a copy of the sources, and the base revision's RTL and scripts stay as they
+are. Clock tree and placement are frozen, and at most 300 cells a partition
+may be added or moved.
+
+An overflow can only occur when the entry and the correction have the same
+sign and the sum's sign differs from it. Both operand signs come straight
+from registers (the read-ahead entry and the scaled correction), so the
+overflow terms ``both_positive`` and ``both_negative`` are ready early in the
+cycle, and only the sum's sign bit is late. Each of the 8 sums of a partition
+(I and Q of the lower and upper entry, two taps) gets these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - function
+   * - AND2, NAND2, NOR2, OR2 of the two registered signs
+     - ``both_positive``, ``both_negative`` and their complements
+   * - one buffer
+     - the sum's sign, to 27 gate inputs
+   * - 13 AO222
+     - bit = sum & !both_negative | sum & sign | sign & both_positive
+   * - one AO21
+     - sign = both_negative | sign & !both_positive
+
+That is 19 cells a sum and 152 a partition, none moved. Each bit passes one
+gate after the buffered sign. The lower bits of a sum used to settle early,
+and the gates after them were sized for that. Gates on paths with less than
+10 ps of setup slack therefore take the SLVT flavour of the same cell, whose
+layout differs only in its threshold implant, so no cell moves and no wire
+changes.

@@ -1,0 +1,73 @@
+Saturating-accumulate ECO
+=========================
+
+The ECO adds saturation to the eight 14-bit accumulate sums of the routed
+partition p08 (see the specification, section "Saturating accumulate"). The
+script finds each sum by the net name that synthesis and repair keep, moves
+the sum's loads to a new net, places the new gates beside the sum's driver
+with every other cell locked, and reroutes only the nets whose pins changed.
+
+First attempt (e01). Overflow was detected by an AND3 and an OR3 of the two
+registered signs and the sum's sign, and each bit passed an OA21. All 144
+cells placed and routed with no violation, but setup failed by 120.7 ps:
+
+::
+
+    865.13 v _45363_/Y (XNOR2x2_ASAP7_75t_SL)          sum sign, tap 1
+    938.08 v eco_saturate_1_hi_0_or/Y (OR3x4_ASAP7_75t_L)
+    977.08 v eco_saturate_1_hi_0_bit3/Y (OA21x2_ASAP7_75t_L)
+   1047.76 v rebuffer1131/Y (INVx1_ASAP7_75t_R)
+   1163.80 v _45570_/Y (AO32x1_ASAP7_75t_R)
+   1247.26 v _45575_/Y (AO332x1_ASAP7_75t_R)
+   -120.69   slack (VIOLATED)
+
+Bit 3 used to settle about 330 ps before the sign, so the flow had sized the
+gates after it small (116 ps in one AO32x1). With saturation every bit waits
+for the sign, and these gates became the loop's end.
+
+Fix (e02). The sum's sign now reaches each bit through one buffer and one
+AO222 (bit = sum & !both_negative | sum & sign | sign & both_positive), with
+the overflow terms formed early from the registered signs. Gates on paths
+with less than 10 ps of slack, found on the extracted layout, take the SLVT
+flavour of the same cell in place. Their layout differs only in the
+threshold implant, so no wire changes. Two rounds swapped 433 gates and
+then 11 registers on the same paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - e01
+     - e02
+   * - cells added
+     - 144
+     - 152
+   * - cells moved or removed
+     - 0
+     - 0
+   * - cells swapped to SLVT
+     - 0
+     - 444
+   * - setup slack at SS (flow extraction)
+     - -120.7 ps
+     - +10.6 ps
+   * - hold slack
+     - +18.2 ps
+     - +15.5 ps
+   * - entry loop slack (from the read-ahead registers)
+     - -86.2 ps
+     - +34.8 ps
+   * - router violations
+     - 0
+     - 0
+
+Sign-off's equivalence check proves the e02 netlist equal to the patched RTL
+after synthesis, and its frozen check finds the ports, clock tree, placement,
+pins and outline of p08 unchanged (152 cells added, 444 resized, none moved
+or removed, 310 nets rerouted). Both ran as ``--only`` runs on e02.
+
+The plan kept 170 ps of loop slack for an ECO of 130 to 180 ps after the
+sign. The loop measured from the read-ahead registers kept 194 ps in p08, but
+the correction registers start the same adder, and the bits below the sign
+had no slack to spare after it. The reserve therefore covered only the sign
+bit's path.
