@@ -1,0 +1,1 @@
+s/^  assign address_phase = state == IDLE || state == ERROR_SECOND;/  assign address_phase = state == IDLE;/
