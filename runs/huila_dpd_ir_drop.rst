@@ -41,3 +41,26 @@ not measured, for the same reason.
 The whole sign-off on t05 (s02, run t06) passed every layout, timing and
 crossing check, with 37.3 ps of setup and 1.3 ps of hold slack, and read
 0.44% of drop with the partitions at their Liberty power only.
+
+Once the partition's workload ran on its final netlist, each partition drew
+about 54 mW, and the top's drop was measured again in ``--only power,ir``
+runs and then in the whole sign-off s03 (run t08).
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid and feed
+     - VDD drop
+     - run
+   * - 40 um bumps, M8 and M9 every 6 um
+     - 2.30% (at 45 mW a partition)
+     - t05
+   * - 30 um bumps, one source point a pad
+     - 2.27%
+     - ``--only`` on t07's predecessor
+   * - the same, with one more M7 pair across each partition's middle
+     - 1.52%
+     - ``--only`` on t07
+   * - the same, partition p08 inside
+     - 1.40% (VSS 1.53%)
+     - t08 (s03)
