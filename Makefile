@@ -621,3 +621,12 @@ $(HANDOFF)/eco/SHA256SUMS: $(ECO)/dpd_chain/abstract/dpd_chain.lib $(ECO)/huila_
 
 .PHONY: handoff-eco
 handoff-eco: $(HANDOFF)/eco/SHA256SUMS
+
+# formal proofs that surviving mutants are equivalent, outside CI
+.PHONY: mutant-proofs mutant-proofs-failing
+mutant-proofs:
+	formal/run.sh $(BUILD)/formal
+
+# variants that the benches catch must each be refuted
+mutant-proofs-failing:
+	formal/run.sh $(BUILD)/formal --failing

@@ -1,51 +1,83 @@
 Mutants and coverage
 ====================
 
-Sign-off's mutant and coverage checks ran on both benches in a CI run
-(``make ci``) made before the partition model's last revision. With that
-revision both benches fail runs on the RTL, and neither check can run until
-they pass again (see the pending list). Both levels pass the bars: all 30 general and 20 control
-mutants were drawn, and the survivors below stayed within the allowance of 4
-and 6. Coverage passed at both levels (the top bench reached 99.1% of lines
-and 99.4% of branches in an earlier run of the same check).
-
-Survivors are listed with what a better test would need. None has such a test
-yet; each is an open item of the benches.
+Sign-off's mutant and coverage checks ran in the whole sign-off runs of both
+levels, p10 for the partition and t08 for the top. Both pass every bar.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 48
+
+   * - level
+     - mutants caught, all
+     - mutants caught, control
+     - lines
+     - branches
+     - run
+   * - partition
+     - 29 of 30 (96.7%)
+     - 18 of 20 (90.0%), one more set aside by rule
+     - 100%
+     - 100%
+     - p10
+   * - top
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95.0%)
+     - 99.1%
+     - 99.4%
+     - t08
+
+The benches gained directed steps for four earlier survivors (the negative
+update limit of tap 1, data to a chain that no stream feeds, the negated
+weight of an odd set, and the positive update limit of tap 0's upper I
+entry), and each of those mutants now fails a run. The five survivors
+below are thought to be equivalent, because no input sequence at the pins
+was found that shows them. One is proved. The others rest on the argument
+given, and stay open items of the benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 45 15
 
    * - level
      - survivor
-     - what would catch it
+     - argument
+     - state
    * - partition
-     - ``dpd_regs.sv:157``, set store enabled in the last step of a read
-     - an extra read of the same word, which changes no output; probably
-       equivalent, not proved
+     - 6, ``dpd_regs.sv:157``, the set store enabled in the last step of
+       every read as well as of a write
+     - the extra enable reads the word of the access again, and the read
+       register is loaded only in the step that takes the data, so no output
+       changes
+     - argued; the formal check ``set_enable_read_step`` runs out of time
+       before one cycle
    * - partition
-     - ``dpd_switch.sv:195``, the engine's read request held at 1
-     - set store reads outside the engine's schedule; a host access timed
-       against the model's ``reg_ack`` during and right after a switch
+     - 95, ``dpd_switch.sv:195``, the engine's read request held at 1
+     - the engine owns the banks through the whole beam-switch schedule, and
+       a read of a single-port bank outside a write changes neither the
+       bank nor a register that the switch does not load
+     - argued; the formal check ``engine_read_every_cycle`` runs out of time
    * - partition
-     - ``dpd_adapt.sv:314``, positive clamp value of a tap 0 update
-     - an update above 8191 LSB on tap 0 (``MU`` = 0, a large positive error)
-       checked through ``WTABLE``
+     - 97, ``dpd_adapt.sv:309``, the positive limit of tap 0's upper Q
+       update
+     - for tap 0 the error and the sample come from the same input sample,
+       so the products of the sample with itself cancel and the Q update is
+       4 (y_I x_Q - y_Q x_I) scaled, which stays below 8,160 and never
+       reaches the limit of 8,191
+     - argued
    * - top
-     - ``dpd_adapt.sv:58``, write pointer reset value
-     - probably equivalent, since the freshness rule hides every word written
-       before a clear
+     - 0, ``dpd_adapt.sv:57``, the history write pointer's reset value
+     - the freshness rule hides every history word written before a clear,
+       so the pointer's start value moves only where words land in the
+       buffer, and reads follow the pointer
+     - argued
    * - top
-     - ``top_router.sv:63``, data to a chain that no stream feeds
-     - a capture on an unfed chain, whose feedback words must read 0
-   * - top
-     - ``dpd_switch.sv:216``, lowest bit of the negated weight
-     - write-backs with odd weights whose correction changes sign, read back
-       from the set store
-   * - top
-     - ``dpd_adapt.sv:315``, negative clamp of a tap 1 update
-     - an update below -8192 LSB on tap 1
-   * - top
-     - ``top_ahb.sv:56``, address phase taken in every state
-     - a transfer presented in the second cycle of an ERROR answer, which a
-       single-slave bench cannot drive with ``hready`` low
+     - 99, ``top_ahb.sv:56``, the address phase taken in every state
+     - with one slave, ``hready`` equals the slave's ``hreadyout``, so no
+       transfer is presented in the second cycle of an ERROR answer
+     - proved (``formal/ahb_address_phase``, PDR)
+
+The formal checks stand in ``formal/`` and run with ``make mutant-proofs``
+outside CI. That target fails while any check is undecided, which is the
+case for the two set store checks. ``make mutant-proofs-failing`` runs a
+variant that the benches catch (the address phase taken in IDLE only) and
+must see the AHB proof fail.
