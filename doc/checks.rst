@@ -177,6 +177,17 @@ partition, ``wide_channel`` a channel of 13.96 um, ``gate_always_on`` idle at
 43.1% of full load, ``flat_uncertainty`` setup and hold near -1.95 ns, and
 ``ir_over_budget`` 3.2% on VDD.
 
+Mutant proofs
+-------------
+
+Mutants that survive sign-off's mutant check and that no input sequence is
+thought to show get a formal check under ``formal/``, run by
+``make mutant-proofs`` outside CI. Each check compares the unit's RTL with a
+copy that a ``sed`` line mutates at run time. Only a finished k-induction or
+PDR proof passes, and a bounded or timed-out run fails the target.
+``make mutant-proofs-failing`` runs a variant that the benches catch, which
+must be refuted. ``runs/mutants.rst`` lists which survivors are proved.
+
 Notes
 -----
 

@@ -71,3 +71,16 @@ sign. The loop measured from the read-ahead registers kept 194 ps in p08, but
 the correction registers start the same adder, and the bits below the sign
 had no slack to spare after it. The reserve therefore covered only the sign
 bit's path.
+
+Sign-off of the partition (e03). The ECO's own configuration, with the same
+limits, a frozen table on p08's DEF and goals of at most 300 cells added and
+none moved or removed, gave SIGNOFF PASS with 29 checks passed. Setup slack
+is +15.2 ps at SS and hold slack +15.3 ps at FF, the static drop 0.54% and
+power 54.3 mW. Both benches ran on the patched RTL and model.
+
+No mutant of the draw fell in the saturation itself. That the benches reach
+it was shown by an ``--only bench`` run with a scratch configuration that
+paired the patched RTL with the base revision's wrapping model: the runs
+``switch``, ``registers`` and ``extremes`` then fail (``extremes`` at cycle
+2352, ``out_i`` expected -17187, got -1845), so entries overflow in those
+runs and the saturating model agrees with the saturating RTL there.

@@ -21,3 +21,4 @@ p10,dpd_chain,signoff,11.6,0.0,17.8,5,0,5609.9 um2 cells,s04 repeated on p08 wit
 e01,dpd_chain,eco,-120.7,-14971.8,18.2,-,0,144 cells added,saturating ECO on p08: AND3/OR3 overflow detect and OA21 per bit after the sum's sign; lower bits now wait for the sign behind gates sized for an early bit; entry loop -86.2 ps (dpd_chain_eco)
 e02,dpd_chain,eco,10.6,0.0,15.5,-,0,5632.9 um2 cells,one AO222 a bit behind a buffered sign; 152 cells added and none moved; 444 gates on paths under 10 ps swapped to SLVT in place; equivalence and frozen checks pass (dpd_chain_eco)
 t08,huila_dpd,signoff,33.0,0.0,18.9,1,0,3939.8 um2 cells,sign-off s03 on t07 with partition p08 (s04) inside: SIGNOFF PASS; static drop 1.40% VDD and 1.53% VSS; power 448.6 mW (huila_dpd_signoff_s03)
+e03,dpd_chain,signoff,15.2,0.0,15.3,-,0,5632.9 um2 cells,sign-off of the ECO revision on e02 (dpd_chain_eco): SIGNOFF PASS; frozen clock tree and placement unchanged; static drop 0.54%; power 54.3 mW (dpd_chain_eco)

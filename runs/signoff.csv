@@ -17,6 +17,24 @@ dpd_chain,setup_slack_ns,0.011626
 dpd_chain,synth_cells,35621
 dpd_chain,timed_endpoints,22715
 dpd_chain,wire_length_um,261856
+dpd_chain_eco,bench_cycles,14979
+dpd_chain_eco,bench_feedback_latency_cycles,8
+dpd_chain_eco,bench_idle_clocked_cycles,0
+dpd_chain_eco,bench_idle_from_ns,421
+dpd_chain_eco,bench_idle_to_ns,6073
+dpd_chain_eco,bench_throughput_pct,100
+dpd_chain_eco,cell_area_um2,5632.91
+dpd_chain_eco,core_area_um2,19488.1
+dpd_chain_eco,die_area_um2,20096.3
+dpd_chain_eco,excepted_endpoints,0
+dpd_chain_eco,exceptions,1
+dpd_chain_eco,hold_slack_ns,0.015294
+dpd_chain_eco,period_ns,0.941176
+dpd_chain_eco,power_mw,54.2693
+dpd_chain_eco,setup_slack_ns,0.015219
+dpd_chain_eco,synth_cells,35544
+dpd_chain_eco,timed_endpoints,22715
+dpd_chain_eco,wire_length_um,264239
 huila_dpd,bench_cycles,11275
 huila_dpd,bench_idle_from_ns,343
 huila_dpd,bench_idle_to_ns,3169
