@@ -6,11 +6,9 @@ synth = "build/huila_dpd/synth.v"
 def = "build/eco/huila_dpd/final.def"
 gds = "build/eco/huila_dpd/final.gds"
 
-# the top's layout is the base revision's, with the ECO partition inside
-[frozen]
-start = "build/huila_dpd/final.def"
-keep = ["netlist", "placement", "base_layers", "pins", "outline"]
-reason = "the saturating accumulate changes the partitions only"
+# the top's layout is the base revision's DEF, copied unchanged, with the ECO
+# partition inside. Sign-off refuses a frozen start that is the final layout
+# itself, so only the partition's layout is frozen (dpd_chain_eco).
 
 [[macro]]
 name = "dpd_chain"
