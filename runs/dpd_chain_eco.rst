@@ -84,3 +84,34 @@ paired the patched RTL with the base revision's wrapping model: the runs
 ``switch``, ``registers`` and ``extremes`` then fail (``extremes`` at cycle
 2352, ``out_i`` expected -17187, got -1845), so entries overflow in those
 runs and the saturating model agrees with the saturating RTL there.
+
+Sign-off of the top (e04, e05). The top's layout is the base revision's DEF,
+streamed again with the ECO partition's GDS, and timed with the ECO
+partition's views. The first run (e04) failed only its frozen check, because
+the start named there is the final DEF itself, which sign-off refuses. With
+the frozen table left to the partition's configuration, the second run (e05)
+gave SIGNOFF PASS with 29 checks passed, and its ``levels`` check read the
+partition's passing run e03. The excerpt is in
+``signoff_huila_dpd_eco_s01.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (p10, t08)
+     - ECO (e03, e05)
+   * - partition setup and hold slack
+     - +11.6 ps, +17.8 ps
+     - +15.2 ps, +15.3 ps
+   * - top setup and hold slack
+     - +33.0 ps, +18.9 ps
+     - +33.0 ps, +18.9 ps
+   * - partition power
+     - 54.1 mW
+     - 54.3 mW
+   * - whole design power
+     - 448.6 mW
+     - 449.8 mW
+   * - static drop, partition and top (VDD)
+     - 0.54%, 1.40%
+     - 0.54%, 1.40%

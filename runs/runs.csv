@@ -22,3 +22,5 @@ e01,dpd_chain,eco,-120.7,-14971.8,18.2,-,0,144 cells added,saturating ECO on p08
 e02,dpd_chain,eco,10.6,0.0,15.5,-,0,5632.9 um2 cells,one AO222 a bit behind a buffered sign; 152 cells added and none moved; 444 gates on paths under 10 ps swapped to SLVT in place; equivalence and frozen checks pass (dpd_chain_eco)
 t08,huila_dpd,signoff,33.0,0.0,18.9,1,0,3939.8 um2 cells,sign-off s03 on t07 with partition p08 (s04) inside: SIGNOFF PASS; static drop 1.40% VDD and 1.53% VSS; power 448.6 mW (huila_dpd_signoff_s03)
 e03,dpd_chain,signoff,15.2,0.0,15.3,-,0,5632.9 um2 cells,sign-off of the ECO revision on e02 (dpd_chain_eco): SIGNOFF PASS; frozen clock tree and placement unchanged; static drop 0.54%; power 54.3 mW (dpd_chain_eco)
+e04,huila_dpd,signoff,33.0,0.0,18.9,-,0,3939.8 um2 cells,ECO top sign-off with the ECO partition inside: frozen fails because its start is the final DEF itself (the top's DEF is copied); every other check passes (dpd_chain_eco)
+e05,huila_dpd,signoff,33.0,0.0,18.9,-,0,3939.8 um2 cells,ECO top sign-off without a frozen table: SIGNOFF PASS; drop 1.40% VDD and 1.53% VSS at 449.8 mW; levels reads e03 (dpd_chain_eco)
