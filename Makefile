@@ -172,7 +172,7 @@ $(BUILD)/dpd_chain/abstract.sum: $(BUILD)/dpd_chain/final.odb flow/abstract.tcl 
 		constraints/dpd_chain.func.sdc $(CONSTRAINTS_dpd_chain) FORCE
 	$(call stamp,abstract $(CORNERS))
 
-$(BLOCK_LEF) $(BLOCK_LIB) &: $(BUILD)/dpd_chain/abstract.sum
+$(BLOCK_LEF) $(BLOCK_LIB) $(foreach corner,$(CORNERS),$(BUILD)/dpd_chain/abstract/dpd_chain_$(corner).lib) &: $(BUILD)/dpd_chain/abstract.sum
 	@echo "dpd_chain: abstract"
 	@mkdir -p $(BUILD)/dpd_chain/abstract
 	@for corner in $(CORNERS); do \
