@@ -24,3 +24,4 @@ t08,huila_dpd,signoff,33.0,0.0,18.9,1,0,3939.8 um2 cells,sign-off s03 on t07 wit
 e03,dpd_chain,signoff,15.2,0.0,15.3,-,0,5632.9 um2 cells,sign-off of the ECO revision on e02 (dpd_chain_eco): SIGNOFF PASS; frozen clock tree and placement unchanged; static drop 0.54%; power 54.3 mW (dpd_chain_eco)
 e04,huila_dpd,signoff,33.0,0.0,18.9,-,0,3939.8 um2 cells,ECO top sign-off with the ECO partition inside: frozen fails because its start is the final DEF itself (the top's DEF is copied); every other check passes (dpd_chain_eco)
 e05,huila_dpd,signoff,33.0,0.0,18.9,-,0,3939.8 um2 cells,ECO top sign-off without a frozen table: SIGNOFF PASS; drop 1.40% VDD and 1.53% VSS at 449.8 mW; levels reads e03 (dpd_chain_eco)
+r01,all,signoff,11.6,0.0,15.3,-,0,-,make signoff from a clean checkout of 3cd45c9: both levels and the ECO rebuilt with DEFs equal to p08/t07/e02; SIGNOFF PASS for dpd_chain huila_dpd dpd_chain_eco huila_dpd_eco; own checks pass (worst setup and hold over the partition configurations)
