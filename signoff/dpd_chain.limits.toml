@@ -30,3 +30,7 @@ min = 100
 [[goal]]
 figure = "bench_max_feedback_latency_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 20100
