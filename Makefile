@@ -476,9 +476,27 @@ check-flat_timing-fails:
 		echo "FAIL flat_timing-fails: flat_uncertainty passed"; exit 1; fi; \
 	echo "PASS flat_timing-fails: flat_uncertainty rejected"
 
+# the top's ECO layout against the base top's: outline, pins, placement and clock nets.
+# It stands in for sign-off's frozen check, which refuses a start equal to the final layout.
+FROZEN_BASE ?= $(BUILD)/huila_dpd/final.def
+FROZEN_REVISION ?= $(BUILD)/eco/huila_dpd/final.def
+
+.PHONY: check-frozen_layout check-frozen_layout-fails
+check-frozen_layout: $(BUILD)/eco/huila_dpd/final.odb
+	@$(PYTHON) checks/frozen_layout.py --base $(FROZEN_BASE) --revision $(FROZEN_REVISION)
+
+# one clock buffer moved by a site must fail it
+check-frozen_layout-fails: $(BUILD)/eco/huila_dpd/final.odb
+	@dir=$(CHECKS_DIR)/cases/moved_clock_buffer; mkdir -p $$dir; \
+	sed -f tests/cases/moved_clock_buffer.sed $(FROZEN_REVISION) > $$dir/final.def; \
+	cmp -s $(FROZEN_REVISION) $$dir/final.def && { echo "FAIL frozen_layout-fails: the case changed nothing"; exit 1; }; \
+	if $(MAKE) --no-print-directory check-frozen_layout FROZEN_REVISION=$$dir/final.def; then \
+		echo "FAIL frozen_layout-fails: moved_clock_buffer passed"; exit 1; fi; \
+	echo "PASS frozen_layout-fails: moved_clock_buffer rejected"
+
 # fast checks for CI once both levels are placed, slow ones for make signoff
 CHECKS_FAST := reset_x scan_shift slvt_share floorplan
-CHECKS_SLOW := idle_power flat_timing ir_split
+CHECKS_SLOW := idle_power flat_timing ir_split frozen_layout
 
 .PHONY: check-own check-own-fast check-own-slow check-own-fails
 check-own: check-own-fast check-own-slow
@@ -487,14 +505,16 @@ check-own-slow: $(foreach check,$(CHECKS_SLOW),check-$(check))
 check-own-fails: $(foreach check,$(CHECKS_FAST) $(CHECKS_SLOW),check-$(check)-fails)
 
 # every level and the ECO revision from a clean checkout to GDS, then sign-off and the own checks;
-# each step runs even when an earlier one fails, and any failure fails the target
+# each step runs even when an earlier one fails, and any failure fails the target.
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: route-dpd_chain route-huila_dpd eco
 	@status=0; \
-	$(SIGNOFF) run signoff/dpd_chain.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/huila_dpd.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/dpd_chain_eco.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/huila_dpd_eco.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/dpd_chain.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/huila_dpd.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/dpd_chain_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/huila_dpd_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	exit $$status
 
@@ -592,12 +612,23 @@ $(ECO)/dpd_chain/abstract/dpd_chain.lib: $(ECO)/dpd_chain/final.odb flow/abstrac
 	done
 	@cp $(@D)/dpd_chain_SS.lib $@
 
-# the top's layout is the base revision's, with the changed partition inside
-$(ECO)/huila_dpd/final.gds: $(BUILD)/huila_dpd/final.odb $(ECO)/dpd_chain/final.gds
-	@echo "huila_dpd: stream with the ECO partition"
+# the top's ECO stage: the base top's layout with the changed partition's
+# views, timed and extracted again, written as a database of its own
+ECO_BLOCK_LEF := $(ECO)/dpd_chain/abstract/dpd_chain.lef
+ECO_TOP_INPUTS := $(BUILD)/huila_dpd/final.odb $(ECO)/dpd_chain/abstract/dpd_chain.lib eco/top.tcl flow/common.tcl flow/huila_dpd.tcl \
+	constraints/huila_dpd.func.sdc $(CONSTRAINTS_huila_dpd)
+$(ECO)/huila_dpd/final.odb: $(ECO_TOP_INPUTS)
+	@echo "huila_dpd: ECO stage with the changed partition"
 	@mkdir -p $(@D)
-	@cp $(BUILD)/huila_dpd/final.def $(@D)/final.def
-	$(call stream_def,$(ECO)/huila_dpd,huila_dpd,$(BLOCK_LEF),$(ECO)/dpd_chain/final.gds)
+	@$(call PNR_ENV,huila_dpd) RESULTS=$(@D) BASE=$(BUILD)/huila_dpd MACRO_LEFS="$(ECO_BLOCK_LEF)" \
+		SLOW_LIBS="$(call cell_libs,SS) $(ECO)/dpd_chain/abstract/dpd_chain_SS.lib" \
+		FAST_LIBS="$(call cell_libs,FF) $(ECO)/dpd_chain/abstract/dpd_chain_FF.lib" \
+		$(PNR) eco/top.tcl > $(@D)/final.log 2>&1 || { grep -E 'Error|ERROR' $(@D)/final.log | tail -20; exit 1; }
+	@cat $(@D)/final.rpt
+
+$(ECO)/huila_dpd/final.gds: $(ECO)/huila_dpd/final.odb $(ECO)/dpd_chain/final.gds
+	@echo "huila_dpd: stream with the ECO partition"
+	$(call stream_def,$(ECO)/huila_dpd,huila_dpd,$(ECO_BLOCK_LEF),$(ECO)/dpd_chain/final.gds)
 
 .PHONY: eco
 eco: $(ECO)/dpd_chain/final.gds $(ECO)/dpd_chain/abstract/dpd_chain.lib $(ECO)/huila_dpd/final.gds

@@ -90,6 +90,16 @@ Checks
      - 3% of the supply per rail
      - ``ir_over_budget_partition.json`` with ``ir_over_budget_top.json``
        (3.2% on VDD)
+   * - ``check-frozen_layout``
+     - the ECO revision's top keeps the base top's outline, pins, placement
+       and clock tree
+     - ``checks/frozen_layout.py`` compares the two DEFs: the die area, every
+       pin, every component's master, status, place and orientation, and the
+       wiring of every clock net. It stands in for sign-off's frozen check of
+       ``huila_dpd_eco``, which stops because the two files are equal.
+     - no difference
+     - ``moved_clock_buffer.sed`` (one clock buffer of the top moved by one
+       site)
 
 ``checks/verdict.py`` turns a simulation log into the result line, and
 ``checks/extract.tcl`` extracts the parasitics of a routed level from its DEF
@@ -101,9 +111,9 @@ Where they run
 ``check-own-fast`` holds the checks that take seconds and need no routed
 layout: ``reset_x``, ``scan_shift``, ``slvt_share`` and ``floorplan``. They
 suit CI once the flow has placed both levels. ``check-own-slow`` holds
-``idle_power`` (about 12 minutes), ``flat_timing`` (about 10 minutes) and
-``ir_split``, which need routed layouts or the sign-off reports and belong to
-``make signoff``. ``make -k check-own`` runs every check even where one
+``idle_power`` (about 12 minutes), ``flat_timing`` (about 10 minutes),
+``ir_split`` and ``frozen_layout``, which need routed layouts or the sign-off
+reports and belong to ``make signoff``. ``make -k check-own`` runs every check even where one
 fails. The netlist checks take the routed netlist (``final.v``) of a
 level where it exists, else the placed one (``detail_place.v``), and every
 result line names the netlist that it judged.
