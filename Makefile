@@ -494,6 +494,29 @@ check-frozen_layout-fails: $(BUILD)/eco/huila_dpd/final.odb
 		echo "FAIL frozen_layout-fails: moved_clock_buffer passed"; exit 1; fi; \
 	echo "PASS frozen_layout-fails: moved_clock_buffer rejected"
 
+# cells by unit and the constant and equal registers of both synthesized netlists
+AUDIT_NETLIST_dpd_chain ?= $(BUILD)/dpd_chain/synth.v
+AUDIT_NETLIST_huila_dpd ?= $(BUILD)/huila_dpd/synth.v
+AUDIT_LEFS_dpd_chain := $(CELL_LEFS) $(foreach m,$(SRAMS),$(PLATFORM)/lef/$(m).lef)
+AUDIT_LEFS_huila_dpd := $(CELL_LEFS) $(BLOCK_LEF)
+AUDIT_OPTIONS_dpd_chain := --reset rst_n=0
+AUDIT_OPTIONS_huila_dpd := --reset dpd_rst_n=0 --reset hresetn=0 --block dpd_chain
+
+.PHONY: register-audit $(foreach level,$(LEVELS),register-audit-$(level)) register-audit-fails
+register-audit: $(foreach level,$(LEVELS),register-audit-$(level))
+$(foreach level,$(LEVELS),register-audit-$(level)): register-audit-%:
+	@mkdir -p $(CHECKS_DIR)/register_audit
+	$(PYTHON) checks/register_audit.py --netlist $(AUDIT_NETLIST_$*) --log $(BUILD)/$*/synth.log \
+		$(addprefix --lib ,$(LIBS_$*)) $(addprefix --lef ,$(AUDIT_LEFS_$*)) $(AUDIT_OPTIONS_$*) \
+		--out $(CHECKS_DIR)/register_audit/$*.txt
+
+# a netlist with a behavioural statement must fail it
+register-audit-fails:
+	@if $(MAKE) --no-print-directory register-audit-dpd_chain AUDIT_NETLIST_dpd_chain=tests/cases/register_audit_bad.v \
+		CHECKS_DIR=$(CHECKS_DIR)/cases/register_audit; then \
+		echo "FAIL register-audit-fails: register_audit_bad.v passed"; exit 1; fi; \
+	echo "PASS register-audit-fails: register_audit_bad.v rejected"
+
 # fast checks for CI once both levels are placed, slow ones for make signoff
 CHECKS_FAST := reset_x scan_shift slvt_share floorplan
 CHECKS_SLOW := idle_power flat_timing ir_split frozen_layout

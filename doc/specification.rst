@@ -42,6 +42,22 @@ no memory size and not the throughput. Its value is chosen at the first
 synthesis as the one whose partition cell count lies nearest 30,000; the counts
 for both values are kept in the run records.
 
+The planned size is the measured one at ``NUM_TAPS`` = 2: 35,621 cells for the
+partition (run p10) and 19,399 cells of the top's own (run t08), against first
+estimates of about 30,000 and 15,000. In the partition, adaptation (12,318
+cells), the sample path (8,892) and the set store (7,947) outgrew the first
+plan, because the second tap adds a working table and a second multiply path
+to each of them. At the top, the feedback router takes 12,611 cells, because
+each of its two streams runs a four-tap complex filter and a complex gain with
+every product split into registered high and low parts. The counts by unit are
+in the synthesis audit (run a03). The locked cells limits (60,000 and 30,000)
+are ceilings at twice the first estimates.
+
+As placed, the whole design holds 345,127 standard cells (39,398 in each
+partition and 29,943 in the top, taps and fill left out) and 40 SRAMs, against
+the requirements' figure of about 255,000 cells and 40 SRAMs (layouts of runs
+p10 and t08).
+
 Number formats
 --------------
 
@@ -670,8 +686,9 @@ saturating-accumulate ECO, which changes no function. The RTL is frozen at
 
 The outline stays at the size derived at the first freeze, and the flow holds
 the partition core at 144.936 x 134.460 um whatever the netlist's area. The
-limits carry ``die_area_um2`` of 20,096 um2 for ``dpd_chain`` and 195,377 um2
-for ``huila_dpd``. From here on a functional change is made as an ECO on the
+limits bound ``die_area_um2`` at 20,100 um2 for ``dpd_chain`` and 195,400 um2
+for ``huila_dpd``, just above the derived 20,096 um2 and 195,377 um2, and the
+ECO configurations are held to the same bounds. From here on a functional change is made as an ECO on the
 routed database, with its RTL change as a patch. The saturating accumulate is
 the first such ECO.
 
