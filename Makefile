@@ -147,12 +147,14 @@ route-$(1): $(BUILD)/$(1)/final.gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call stream_rules,$(level))))
 
-# layout pictures for the documents, drawn with KLayout's Python modules
+# layout pictures for the documents, drawn from the streams with KLayout's Python modules
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+PICTURE_dpd_chain := --lefs $(SRAM_LEFS) --straps M5 M6 --routing M5 M6
+PICTURE_huila_dpd := --lefs $(SRAM_LEFS) --straps M7 M8 M9 --routing M5 M6 M7 M8 M9 --width 1500
 define picture_rules
 .PHONY: picture-$(1)
-picture-$(1): $(BUILD)/$(1)/final.odb
-	$(KLAYOUT_PYTHON) flow/picture.py doc/layout_$(1).png $(BUILD)/$(1)/final.def $(CELL_LEFS) $$(LEFS_$(1))
+picture-$(1): $(BUILD)/$(1)/final.gds
+	$(KLAYOUT_PYTHON) flow/picture.py $(BUILD)/$(1)/final.gds doc/layout_$(1).png --tech $(BUILD)/$(1)/klayout.lyt $$(PICTURE_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 
@@ -663,14 +665,41 @@ $(CHECKS_DIR)/parasitics/eco_dpd_chain.spef: $(ECO)/dpd_chain/final.gds checks/e
 	@LEFS="$(LEFS_dpd_chain)" DEF=$(ECO)/dpd_chain/final.def SPEF=$@ timeout 1200 $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) checks/extract.tcl > $(@D)/eco_dpd_chain.log 2>&1 \
 		|| { rm -f $@; echo "FAIL parasitics_eco_dpd_chain: extraction failed, see $(@D)/eco_dpd_chain.log"; exit 1; }
 
-$(HANDOFF)/eco/SHA256SUMS: $(ECO)/dpd_chain/abstract/dpd_chain.lib $(ECO)/huila_dpd/final.gds $(CHECKS_DIR)/parasitics/eco_dpd_chain.spef
+$(CHECKS_DIR)/parasitics/eco_huila_dpd.spef: $(ECO)/huila_dpd/final.odb checks/extract.tcl
+	@mkdir -p $(@D)
+	@LEFS="$(ECO_BLOCK_LEF)" DEF=$(ECO)/huila_dpd/final.def SPEF=$@ timeout 1200 $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) checks/extract.tcl > $(@D)/eco_huila_dpd.log 2>&1 \
+		|| { rm -f $@; echo "FAIL parasitics_eco_huila_dpd: extraction failed, see $(@D)/eco_huila_dpd.log"; exit 1; }
+
+# both levels of the ECO revision: the partition's views, and the top's from
+# its own ECO database with the changed partition's views inside
+ECO_VIEW_LIBS_SS := $(call cell_libs,SS) $(ECO)/dpd_chain/abstract/dpd_chain_SS.lib
+ECO_VIEW_LIBS_TT := $(call cell_libs,TT) $(ECO)/dpd_chain/abstract/dpd_chain_TT.lib
+ECO_VIEW_LIBS_FF := $(call cell_libs,FF) $(ECO)/dpd_chain/abstract/dpd_chain_FF.lib
+$(HANDOFF)/eco/SHA256SUMS: $(ECO)/dpd_chain/abstract/dpd_chain.lib $(ECO)/huila_dpd/final.gds flow/handoff.tcl \
+		$(CHECKS_DIR)/parasitics/eco_dpd_chain.spef $(CHECKS_DIR)/parasitics/eco_huila_dpd.spef
 	@echo "ECO revision: hand-off views"
-	@rm -rf $(HANDOFF)/eco && mkdir -p $(HANDOFF)/eco
+	@rm -rf $(HANDOFF)/eco && mkdir -p $(HANDOFF)/eco/logs
+	@for mode in func shift; do \
+		$(call PNR_ENV,dpd_chain) RESULTS=$(ECO)/dpd_chain SDC=constraints/dpd_chain.$$mode.sdc CORNER=SS MODE=$$mode VIEWS=$(HANDOFF)/eco \
+		$(PNR) flow/handoff.tcl > $(HANDOFF)/eco/logs/dpd_chain_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/eco/logs/dpd_chain_$$mode.log; exit 1; }; \
+	done
+	@for corner in $(CORNERS); do \
+		case $$corner in SS) libs="$(ECO_VIEW_LIBS_SS)";; TT) libs="$(ECO_VIEW_LIBS_TT)";; FF) libs="$(ECO_VIEW_LIBS_FF)";; esac; \
+		$(call PNR_ENV,huila_dpd) RESULTS=$(ECO)/huila_dpd MACRO_LEFS="$(ECO_BLOCK_LEF)" SLOW_LIBS="$$libs" CORNER=$$corner VIEWS=$(HANDOFF)/eco \
+		$(PNR) flow/handoff.tcl > $(HANDOFF)/eco/logs/huila_dpd_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/eco/logs/huila_dpd_$$corner.log; exit 1; }; \
+	done
+	@for mode in func shift; do \
+		$(call PNR_ENV,huila_dpd) RESULTS=$(ECO)/huila_dpd MACRO_LEFS="$(ECO_BLOCK_LEF)" SLOW_LIBS="$(ECO_VIEW_LIBS_SS)" \
+		SDC=constraints/huila_dpd.$$mode.sdc CORNER=SS MODE=$$mode VIEWS=$(HANDOFF)/eco \
+		$(PNR) flow/handoff.tcl > $(HANDOFF)/eco/logs/huila_dpd_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/eco/logs/huila_dpd_$$mode.log; exit 1; }; \
+	done
 	@cp $(ECO)/dpd_chain/final.gds $(HANDOFF)/eco/dpd_chain.gds
 	@cp $(ECO)/dpd_chain/final.v $(HANDOFF)/eco/dpd_chain.v
 	@cp $(CHECKS_DIR)/parasitics/eco_dpd_chain.spef $(HANDOFF)/eco/dpd_chain.spef
 	@cp $(ECO)/dpd_chain/abstract/dpd_chain.lef $(ECO)/dpd_chain/abstract/dpd_chain_*.lib $(HANDOFF)/eco/
 	@cp $(ECO)/huila_dpd/final.gds $(HANDOFF)/eco/huila_dpd.gds
+	@cp $(ECO)/huila_dpd/final.v $(HANDOFF)/eco/huila_dpd.v
+	@cp $(CHECKS_DIR)/parasitics/eco_huila_dpd.spef $(HANDOFF)/eco/huila_dpd.spef
 	@cd $(HANDOFF)/eco && sha256sum *.* > SHA256SUMS && ls
 
 .PHONY: handoff-eco
