@@ -705,6 +705,33 @@ $(HANDOFF)/eco/SHA256SUMS: $(ECO)/dpd_chain/abstract/dpd_chain.lib $(ECO)/huila_
 .PHONY: handoff-eco
 handoff-eco: $(HANDOFF)/eco/SHA256SUMS
 
+# three worst setup and hold paths of each signed-off layout in both modes, against sign-off's own slacks
+WORST_DIR := $(CHECKS_DIR)/worst_paths
+WORST_SLOW_dpd_chain := $(call cell_libs,SS) $(SRAM_LIBS)
+WORST_FAST_dpd_chain := $(call cell_libs,FF) $(SRAM_LIBS)
+WORST_SLOW_huila_dpd := $(call cell_libs,SS) $(BUILD)/dpd_chain/abstract/dpd_chain_SS.lib
+WORST_FAST_huila_dpd := $(call cell_libs,FF) $(BUILD)/dpd_chain/abstract/dpd_chain_FF.lib
+worst_paths = $(PYTHON) checks/worst_paths.py --sta "$(STA) -no_init -exit -threads 2" --layout $(1) \
+	--netlist $(2) --spef $(3) --top $(4) --slow-libs "$(WORST_SLOW_$(4))" --fast-libs "$(WORST_FAST_$(4))" \
+	--func-sdc constraints/$(4).func.sdc --shift-sdc constraints/$(4).shift.sdc \
+	--signoff $(BUILD)/signoff/$(1)/report.json --work $(5)
+
+.PHONY: worst-paths worst-paths-fails
+worst-paths:
+	@status=0; \
+	$(call worst_paths,dpd_chain,$(BUILD)/dpd_chain/final.v,$(CHECKS_DIR)/parasitics/dpd_chain.spef,dpd_chain,$(WORST_DIR)/dpd_chain) || status=1; \
+	$(call worst_paths,dpd_chain_eco,$(ECO)/dpd_chain/final.v,$(CHECKS_DIR)/parasitics/eco_dpd_chain.spef,dpd_chain,$(WORST_DIR)/dpd_chain_eco) || status=1; \
+	$(call worst_paths,huila_dpd,$(BUILD)/huila_dpd/final.v,$(CHECKS_DIR)/parasitics/huila_dpd.spef,huila_dpd,$(WORST_DIR)/huila_dpd) || status=1; \
+	exit $$status
+
+# a path report cut off inside a path, and a layout without its parasitics, must fail it
+worst-paths-fails:
+	@if $(PYTHON) checks/worst_paths.py --parse tests/cases/worst_paths_truncated.paths; then \
+		echo "FAIL worst-paths-fails: worst_paths_truncated passed"; exit 1; fi; \
+	if $(call worst_paths,dpd_chain,$(BUILD)/dpd_chain/final.v,$(WORST_DIR)/cases/none.spef,dpd_chain,$(WORST_DIR)/cases); then \
+		echo "FAIL worst-paths-fails: a missing SPEF passed"; exit 1; fi; \
+	echo "PASS worst-paths-fails: worst_paths_truncated and a missing SPEF rejected"
+
 # formal proofs that surviving mutants are equivalent, outside CI
 .PHONY: mutant-proofs mutant-proofs-failing
 mutant-proofs:

@@ -25,3 +25,7 @@ e03,dpd_chain,signoff,15.2,0.0,15.3,-,0,5632.9 um2 cells,sign-off of the ECO rev
 e04,huila_dpd,signoff,33.0,0.0,18.9,-,0,3939.8 um2 cells,ECO top sign-off with the ECO partition inside: frozen fails because its start is the final DEF itself (the top's DEF is copied); every other check passes (dpd_chain_eco)
 e05,huila_dpd,signoff,33.0,0.0,18.9,-,0,3939.8 um2 cells,ECO top sign-off without a frozen table: SIGNOFF PASS; drop 1.40% VDD and 1.53% VSS at 449.8 mW; levels reads e03 (dpd_chain_eco)
 r01,all,signoff,11.6,0.0,15.3,-,0,-,make signoff from a clean checkout of 3cd45c9: both levels and the ECO rebuilt with DEFs equal to p08/t07/e02; SIGNOFF PASS for dpd_chain huila_dpd dpd_chain_eco huila_dpd_eco; own checks pass (worst setup and hold over the partition configurations)
+s05,dpd_chain,signoff,11.6,0.0,17.8,-,0,5609.9 um2 cells,release bars (--release) on the p08 layout with the locked outline goal: SIGNOFF PASS with 29 checks; die 20096 um2 against 20100; record within 2% of runs/signoff.csv
+e06,huila_dpd,eco,24.3,0.0,19.4,-,-,-,the top's own ECO stage (eco/top.tcl): base top read with the ECO partition's views and timed again; its DEF equals the base top's byte for byte; sign-off's frozen check stops on that start ('frozen.start is the final layout itself'); check-frozen_layout passes (766 pins; 820305 components; 350 clock nets)
+w01,all,timing,11.6,0.0,15.3,-,-,-,worst paths of p10 (dpd_chain) e03 (ECO) and t08 (huila_dpd) by make worst-paths: three worst setup at SS and hold at FF in func and shift; every worst slack within 3.1 ps of sign-off (worst_paths); figures are sign-off's
+a03,all,synthesis,-,-,-,-,-,-,audit of the synthesized netlists of p10 and t08 (make register-audit): no constant register; 126 equal registers and 31 gates; 0.36% of the design's cells (synthesis_by_module; constant_registers)
