@@ -6,6 +6,8 @@ import shlex
 import subprocess
 import sys
 
+from gate_views import gate_views
+
 FIGURE = re.compile(r"^FIGURE (\w+) (-?[\d.]+)", re.M)
 
 # mode, corner and the checks timed there; setup at the slow corner only
@@ -61,6 +63,13 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--sessions", help="MODE:CORNER,... to time only these")
     options = parser.parse_args()
+
+    try:
+        options.slow_libs = gate_views(options.slow_libs, f"{options.work}/liberty")
+        options.fast_libs = gate_views(options.fast_libs, f"{options.work}/liberty")
+    except (OSError, ValueError) as error:
+        print(f"FAIL flat_timing: {error}")
+        sys.exit(1)
 
     sessions = SESSIONS
     if options.sessions:

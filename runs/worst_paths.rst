@@ -148,6 +148,8 @@ Not checked
 
 Only SS and FF were timed, with setup at SS only. The top used the base
 revision's partition views, as t08 did, so the top with the ECO partition
-(e05) was not timed. ``check-flat_timing`` reads the kit's sequential views
-unchanged, so its shift sessions are open to the same loss of the gated
-registers' edge. It was not rerun.
+(e05) was not timed. ``check-flat_timing`` read the kit's sequential views
+unchanged, so its shift sessions were open to the same loss of the gated
+registers' edge. It now reads the same edited views, and its rerun on the
+layouts of p10 and t08 gives setup +14.5 ps and hold +18.2 ps over both modes,
+with shift hold +18.2 ps at FF and +43.6 ps at SS and shift setup +7.41 ns.
