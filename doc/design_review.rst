@@ -138,3 +138,62 @@ The last column names the bench run (``+test=NAME`` of ``dpd_chain_tb`` or
      - ``capture_active`` is an enable term.
      - ``dpd_chain_tb`` tdd (a capture started 50 cycles before a slot's
        last sample)
+
+Hand-off review
+---------------
+
+The signed-off state of both levels and both revisions was reviewed again for
+hand-off. Nothing here changes the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The pending row ``size_limits`` called the locked cells figures a
+       misstatement, but they are ceilings at twice the planned size, since
+       synthesis settings alone move a count by half.
+     - minor
+     - row removed; the specification's planned size now gives the measured
+       counts and the units that outgrew the plan
+     - ``runs/synthesis_by_module.rst`` (run a03); section "Size" of the
+       specification
+   * - F2
+     - Synthesis keeps constant and equal registers, which serve no function.
+     - minor
+     - counted by module with their area and origin, as the reason for a
+       later area-recovery change; nothing changed in this release
+     - ``runs/constant_registers.rst`` (run a03)
+   * - F3
+     - No record shows the worst paths of the signed-off layouts.
+     - minor
+     - three worst setup paths at SS and hold paths at FF of each layout and
+       mode, with what limits them
+     - ``make worst-paths``, ``runs/worst_paths.rst`` (run w01)
+   * - F4
+     - The layout pictures were placement-density maps.
+     - minor
+     - pictures rendered from the routed layouts by a committed script
+     - ``make picture-dpd_chain picture-huila_dpd``
+   * - F5
+     - The top's ECO configuration had no frozen table, which the ECO rules
+       require.
+     - moderate
+     - the top's ECO is a stage of its own (``eco/top.tcl``), and
+       ``huila_dpd_eco`` freezes the top against the base layout. Sign-off
+       stops on that start because the two DEFs are equal, which stays open
+       as a tool row in ``signoff/pending``.
+     - ``check-frozen_layout`` (run e06)
+   * - F6
+     - Partition mutant survivors 6 and 95 rest on an argument, since their
+       formal checks were undecided at 330 s.
+     - minor
+     - a further formal attempt on each, recorded with its result; while
+       either stays undecided, the row ``mutant_proofs`` in
+       ``signoff/pending`` keeps it open
+     - ``make mutant-proofs``, ``runs/mutants.rst``

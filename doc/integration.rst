@@ -1,0 +1,464 @@
+Huila-DPD integration
+=====================
+
+``huila_dpd`` is delivered as a hard block for ASAP7. It holds eight placed
+copies of the hardened partition ``dpd_chain`` and the top's own logic, runs
+the sample clock ``dpd_clk`` at 1.0625 GHz and the bus clock ``hclk`` at
+400 MHz, and takes its supplies on M9. Two revisions ship. The base revision
+was signed off in runs p10 (partition) and t08 (top), and the
+saturating-accumulate ECO revision in runs e03 and e05. Run r01 rebuilt both
+levels of both revisions from a clean checkout to the same layouts. The chip
+takes the block from this repository alone, through the views that
+``make handoff`` writes.
+
+Every figure names the run that made it, as listed in the table of layout
+runs. The partition's SRAMs have typical-only timing and power views, so
+timing on paths through an SRAM, and every power and drop figure, is an
+estimate.
+
+Hand-off views
+--------------
+
+``make handoff`` writes a folder under ``build/handoff/`` for each level and
+a third, ``eco``, for the ECO revision, each with a ``SHA256SUMS`` of its
+files. It copies the routed layouts as they stand and runs no sign-off. The
+views of both revisions are those of the release run r02, which rebuilt the
+layouts of p08, t07 and e02 from a clean checkout.
+
+.. list-table:: Base revision, folders ``dpd_chain`` and ``huila_dpd``
+   :header-rows: 1
+   :widths: 12 22 30 36
+
+   * - view
+     - file
+     - written by
+     - rests on
+   * - layout
+     - ``LEVEL.gds``
+     - copy of ``final.gds``, streamed by KLayout from the routed DEF in
+       ``make route-LEVEL``
+     - the kit's cell GDS. The top holds the partition's GDS in each
+       instance, and SRAMs are empty cells.
+   * - abstract
+     - ``LEVEL.lef``
+     - ``flow/handoff.tcl``, in its slow-corner run
+     - the routed database, with every layer that the level uses obstructed
+       over the whole outline
+   * - timing
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - ``flow/handoff.tcl``, one run a corner
+     - the routed database, the flow's own extraction and the cell Liberty
+       of that corner. The partition reads the typical-only SRAM views at
+       every corner, and the top reads the partition's view of the same
+       corner.
+   * - netlist
+     - ``LEVEL.v``
+     - copy of ``final.v`` from ``flow/final.tcl``
+     - the routed database, scan stitched
+   * - parasitics
+     - ``LEVEL.spef``
+     - ``checks/extract.tcl`` in OpenROAD on ``final.def``
+     - the platform's extraction rules, which hold one RC corner. The top's
+       file holds its own nets only.
+   * - constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``flow/handoff.tcl`` with ``MODE`` set
+     - ``constraints/LEVEL.MODE.sdc`` read on the routed database and written
+       flat, with each budget's reference register resolved
+
+The partition's LEF and Liberty files are byte for byte the views that the
+top was placed, routed and signed off with, and they leave the partition's
+clock port undriven. The top's views are written with the board-side buffer
+of the constraints on every input, its clock ports included. A typical view
+written without that buffer on the clock ports came out byte-equal, so the
+buffer enters none of the top's arcs. The ECO
+revision's folder is described in section "ECO revision".
+
+Outline and layers
+------------------
+
+=========================  ====================  =====================  ========
+quantity                   ``dpd_chain``         ``huila_dpd``          run
+=========================  ====================  =====================  ========
+outline (DEF ``DIEAREA``)  147.096 x 136.620 um  624.888 x 312.660 um   p08, t07
+``die_area_um2``           20,096                195,377                p10, t08
+core                       144.936 x 134.460 um  622.728 x 310.500 um   p10, t08
+die edge to core           1.08 um               1.08 um                p08, t07
+signal routing             M2 to M6              M2 to M7               p10, t08
+supply pins                M6 straps, 25 a rail  M9 straps, 103 a rail  p08, t07
+=========================  ====================  =====================  ========
+
+The partitions stand in two rows of four, chains 0 to 3 in the north row
+mirrored about the x axis (``FS``) and chains 4 to 7 in the south row, west to
+east. Their origins lie at x = 3.264, 160.320, 317.424 and 474.528 um, and at
+y = 3.264 um (south row) and 172.800 um (north row). The channels are 9.96 to
+10.01 um wide and the spine between the rows is 32.94 um (t07). Each
+partition's pins face the spine.
+
+The top has 764 signal pins (t07):
+
+=====  =============================================  ======  ====================
+edge   ports                                          layers  span along the edge
+=====  =============================================  ======  ====================
+west   ``din_*``, ``beam_*`` (280)                    M4, M6  y = 139.93 to 172.76
+east   ``dout_*`` (264)                               M4, M6  y = 140.12 to 172.62
+north  ``hclk``, ``hresetn``, AHB-Lite (115)          M5, M7  x = 307.45 to 317.39
+south  ``dpd_clk``, ``dpd_rst_n``, ``fb_*``,          M5, M7  x = 307.45 to 317.39
+       ``tdd_tx_on``, ``scan_*`` (105)
+=====  =============================================  ======  ====================
+
+West and east pins lie within the spine's height, and north and south pins
+within the channel between the second and third columns. ``dpd_clk``,
+``hclk``, ``hresetn`` and ``scan_en`` are on M7. The partition has 195 signal
+pins on M5 along its north edge (in its own frame), from x = 25.12 to
+121.98 um (p08).
+
+The block owns M1 to M7. M1 and M2 carry the cell rails, and M2 to M7 the
+signal routing, with no net above M7 (t08) and none above M6 inside the
+partition (p10). M8 and M9 carry the block's own power mesh and no signal. The
+top's abstract obstructs M1 to M9 over the whole outline, so the chip routes
+nothing across the block and reaches its supplies only through the M9 straps.
+
+=======  ==============================  ========================================
+layer    partition grid                  top grid
+=======  ==============================  ========================================
+M1, M2   rails along the rows            rails along the rows
+M5       straps every 2.7 um             straps every 5.4 um
+M6       straps every 5.4 um (pins)      straps every 5.4 um
+M7                                       straps every 10.8 um, and one more pair
+                                         75.22 um from each partition's west edge
+M8, M9                                   1.6 um straps every 6 um, 1 um apart
+                                         (M9 straps are the supply pins)
+=======  ==============================  ========================================
+
+Every pitch is that of one VDD and VSS pair. The specification gives the
+reasons for the partition's M5 pitch and for the extra M7 pair (section
+"Floorplan and clocking").
+
+Sign-off fed the M9 straps from a micro-bump array. The layout contains no
+pads, so the chip must place them as follows (t08):
+
+========================  ======================================================
+array                     30 um checkerboard, VDD and VSS alternating, 21 columns
+                          by 10 rows
+pads                      16 um square, 105 on VDD and 105 on VSS
+first pad centre (VDD)    x = 12.444 um, y = 21.33 um from the lower-left corner
+feed                      each pad feeds the two or three M9 straps of its rail
+                          beneath it at points 4 um apart, 1,050 points on VDD
+                          and 1,575 on VSS
+========================  ======================================================
+
+No cell stands within 1.08 um of the die edge at either level, and the top's
+grid straps stop about 1.06 um inside it. The partitions keep a further 2.16
+um from the top's core edge, and no top cell lies within 1.08 um of a
+partition. Inside the partition no cell lies within 2.16 um of an SRAM (p08,
+t07). The pads of the array end 4.44 um from the west and east edges and 13.33
+um from the north and south edges (t08).
+
+Supplies
+--------
+
+The supply is 0.70 V at TT (t08). Power is sign-off's figure at TT in the top
+testbench's ``workload`` run, in which all eight chains take a sample in
+every cycle, chains 2 and 5 adapt behind the feedback router, and the host
+loads sets while chains 0 and 7 switch beams every 80 cycles. Activity comes
+from a simulation without cell delays, so glitch power is left out. Each
+partition counts with the power of its own bench's ``workload`` run, not with
+its activity in the top's run.
+
+=====================  ========  ========  ========
+figure                 base      ECO       run
+=====================  ========  ========  ========
+whole design           448.6 mW  449.8 mW  t08, e05
+eight partitions       433.0 mW  434.2 mW  t08, e05
+top's own cells        15.6 mW   15.6 mW   t08, e05
+one partition          54.1 mW   54.3 mW   p10, e03
+of which SRAMs         34.2 mW   34.2 mW   p10, e03
+partition leakage      0.72 mW   0.72 mW   p10, e03
+=====================  ========  ========  ========
+
+The specification shares a static drop of 3% as 1% inside the partition and
+2% at the top. Sign-off measures each level with ideal supplies at its feed
+points, the partition's where the top's M7 straps cross its M6 straps and the
+top's at the pads above.
+
+====================  ======  ===============  ================  ==================
+level                 budget  VDD              VSS               run
+====================  ======  ===============  ================  ==================
+partition             1%      0.54% (3.79 mV)  0.51% (3.59 mV)   p10, e03
+top                   2%      1.40% (9.79 mV)  1.53% (10.70 mV)  t08
+top, ECO revision     2%      1.40% (9.81 mV)  1.53% (10.73 mV)  e05
+both levels together  3%      1.94%            2.04%             ``check-ir_split``
+                                                                 on p10 and t08
+====================  ======  ===============  ================  ==================
+
+The worst points lie at the history register file inside the partition, and
+in ``u_chain5`` (VDD) and ``u_chain2`` (VSS) at the top. The sum adds worst
+points that lie in different places, so it is pessimistic.
+
+The 3% is shared between the two levels, and the specification leaves no
+share of it to the package or to the chip's grid and bumps. If the chip holds
+the same 3% from its package to the cells, the measured sum leaves 1.06% on
+VDD and 0.96% on VSS for the chip's part, about 7 mV on each rail.
+
+Clocks
+------
+
+===========  =========  ========================  ===============  ===========
+clock        pin        function mode             shift mode       uncertainty
+                                                                   setup, hold
+===========  =========  ========================  ===============  ===========
+``dpd_clk``  south, M7  941.176 ps (1.0625 GHz)   10 ns (100 MHz)  28, 8 ps
+``hclk``     north, M7  2.5 ns (400 MHz)          10 ns (100 MHz)  75, 8 ps
+===========  =========  ========================  ===============  ===========
+
+``hclk`` is asynchronous to ``dpd_clk``, and the two need no phase relation.
+Each crossing passes the register bridge, whose toggles enter two-flop
+synchronizers, and the constraints bound each crossing path to one
+``dpd_clk`` period without a hold check.
+
+Insertion below is the mean clock arrival at the registers, and skew is the
+worst port register's distance from that mean (sign-off, ps):
+
+==========================================  =====  =====  =====  =====  ========
+figure                                      SS     TT     FF     limit  run
+==========================================  =====  =====  =====  =====  ========
+``dpd_clk`` insertion, top                  503.7  372.4  296.8         t08, e05
+``dpd_clk`` port register skew, top         25.6   17.4   13.2   47.1   t08, e05
+``hclk`` insertion, top                     114.1  80.8   62.8          t08, e05
+``hclk`` port register skew, top            1.5    2.2    2.5    125    t08, e05
+``dpd_clk`` insertion, partition            233.6  169.0  133.1         p10
+``dpd_clk`` port register skew, partition   9.4    9.8    9.8    47.1   p10
+==========================================  =====  =====  =====  =====  ========
+
+Sign-off's clock skew figure is 36.3 ps at the top (t08) and 13.9 ps in the
+partition (p10). Clock slew at TT is 27.5 ps at the top and 25.6 ps in the
+partition, against 60 ps. The ECO partition's insertion is 233.8 ps at SS
+(e03).
+
+The timing views carry the clock trees as clock-tree-path arcs from the pin.
+At an ideal input edge their late values are 480.0, 357.5 and 287.4 ps for
+``dpd_clk`` and 73.9, 57.8 and 48.6 ps for ``hclk`` at SS, TT and FF (views
+of t07). The sign-off figures count from the clock source, with the buffer
+that the constraints place at the pin, and are larger.
+
+The flow's own report of t07 gives 301.7 ps of setup skew on ``dpd_clk``,
+between a bridge register at 534.6 ps and the clock pin of ``u_chain3`` at
+248.7 ps. That pin is a leaf of the top's tree, balanced to the view's
+insertion, and the partition's own tree of about 234 ps lies behind it. The
+same report gives 81.9 ps on ``hclk``, of which 75 ps is uncertainty.
+
+Where the chip drives the clocks it must provide:
+
+* the periods above, with the 50% duty cycle that the constraints assume
+* jitter and chip-level skew within the uncertainty above
+* a drive like the ``BUFx4_ASAP7_75t_R`` that sign-off assumed at each clock
+  pin. The pins load 9.5 fF (``dpd_clk``) and 14.0 fF (``hclk``) at TT, and
+  the views accept a transition of up to 310 ps and 299 ps.
+* both clocks running while either reset is asserted
+* the chip's registers that face the block's ports clocked at the block's
+  insertion, because the port budgets count from it
+
+Resets
+------
+
+``dpd_rst_n`` resets the ``dpd_clk`` domain and ``hresetn`` the ``hclk``
+domain. Both are active low and asynchronous at the pins. Each is synchronized
+by a two-flop synchronizer in every domain that uses it, and the registers then
+reset synchronously, because the kit has no scan flip-flop with an
+asynchronous reset. The constraints bound each reset pin to one ``dpd_clk``
+period with no hold check, so the chip needs no timing relation between a
+reset and either clock.
+
+=============  ==================================================================
+reset          minimum low time
+=============  ==================================================================
+``dpd_rst_n``  12 ``dpd_clk`` cycles and 4 ``hclk`` cycles, whichever is longer
+``hresetn``    4 ``hclk`` cycles
+=============  ==================================================================
+
+The specification requires no order of release. After ``dpd_rst_n`` rises,
+the synchronized reset passes a pipeline of 3 registers, and the partitions
+and the top's ``dpd_clk`` port logic leave reset on the same edge.
+``beam_ready`` then rises and marks the first cycle in which samples and beam
+transfers are taken. Anything offered earlier is ignored. The AHB-Lite slave
+leaves reset two ``hclk`` edges after ``hresetn`` rises, and it answers ERROR
+to every access until the register bridge has seen both domains out of reset.
+The lengths are derived in the specification (section "Resets").
+
+A reset of one domain alone acts as follows:
+
+* ``dpd_rst_n`` returns every chain and the top's ``dpd_clk`` logic to reset,
+  with identity working tables, loaded flag 0 and direction 0. The set store
+  and capture memories keep their contents. An AHB access in flight ends with
+  ERROR whether or not its write took effect, and later ones get ERROR until
+  the bridge is ready again.
+* ``hresetn`` resets the AHB-Lite slave and the bridge's ``hclk`` half, and
+  the ``dpd_clk`` domain keeps running. A chain access in flight completes
+  and its answer is dropped. AHB accesses get ERROR until the bridge is ready
+  again.
+
+Port budgets
+------------
+
+The top's budgets in function mode are given below. The minimum input and
+output delay of every port is 0.
+
+==============================================  ===========  ============  ============
+ports                                           clock        input delay   output delay
+==============================================  ===========  ============  ============
+``din_valid``, ``din_i``, ``din_q``             ``dpd_clk``  330 ps
+``dout_valid``, ``dout_i``, ``dout_q``          ``dpd_clk``                470 ps
+``beam_valid``, ``beam_chain``, ``beam_dir``    ``dpd_clk``  420 ps
+``beam_strobe``                                 ``dpd_clk``  420 ps
+``beam_ready``                                  ``dpd_clk``                420 ps
+``fb_valid``, ``fb_i``, ``fb_q``                ``dpd_clk``  500 ps
+``tdd_tx_on``                                   ``dpd_clk``  420 ps
+AHB-Lite inputs and outputs                     ``hclk``     1,100 ps      1,100 ps
+``scan_in[16:0]``, ``scan_out[16:0]``           ``dpd_clk``  188.2 ps      188.2 ps
+``scan_in[17]``, ``scan_out[17]``               ``hclk``     500 ps        500 ps
+``scan_en``                                     ``dpd_clk``  37.6 ps
+``dpd_rst_n``, ``hresetn``                                   941.2 ps max
+==============================================  ===========  ============  ============
+
+Each delay counts from the mean clock arrival at the block's registers, since
+the constraints name a reference register pin at that arrival, and not from
+the clock pin. The scan data ports take 20% of their clock's period and
+``scan_en`` 4%. Sign-off drives every input with ``BUFx4_ASAP7_75t_R`` and
+loads every output with 5 fF, and ``hreadyout``, ``hresp`` and ``hrdata``
+with 10 fF. In shift mode the other ports keep the same delays in ps, the
+scan data ports take 2.0 ns and ``scan_en`` 400 ps. The sign-off limits
+repeat the functional budgets and ask at least 3% of the period on every port
+that they do not name. The top signed off with +33.0 ps of setup and +18.9 ps
+of hold slack (t08, e05).
+
+The partition's own budgets matter to anyone who places it elsewhere. Every
+port, scan and ``rst_n`` included, has an input or output delay of 55% of the
+period (517.6 ps, or 5.5 ns in shift mode), counted from the partition's mean
+register arrival. The partition keeps 45% (423.5 ps) for its clock insertion
+and its own logic, as derived in the specification (section "Floorplan and
+clocking"). The driver and load are those of the top. The partition signed
+off with +11.6 ps of setup and +17.8 ps of hold slack (p10), and the ECO
+partition with +15.2 ps and +15.3 ps (e03).
+
+A new host must also give the partition what its sign-off assumed. VDD and
+VSS must be fed where M7 straps every 10.8 um, and the pair at 75.22 um from
+its west edge, cross its M6 straps (350 points a rail, p10). M1 to M6 must
+stay clear over its outline, and its clock pin must be a leaf of the host's
+tree, balanced to the insertion of the partition's views.
+
+Scan
+----
+
+The top has 18 scan chains at its pins. Sixteen pass through the partitions,
+two per copy, and two hold the top's own flip-flops. The top adds only
+buffers between its scan pins and the partitions' scan ports.
+
+============================================  ===========  ============  ====
+``scan_in`` and ``scan_out`` bit              clock        flip-flops    run
+============================================  ===========  ============  ====
+``2c``, ``2c+1`` (partition ``c`` = 0 to 7)   ``dpd_clk``  2,152 each    p08
+16 (top's ``dpd_clk`` flip-flops)             ``dpd_clk``  3,180         t07
+17 (top's ``hclk`` flip-flops)                ``hclk``     97            t07
+============================================  ===========  ============  ====
+
+That is 37,709 scan flip-flops in all. Shift runs at 10 ns on both clocks,
+and the longest chain takes 3,180 shift cycles (31.8 us) to load. Every chain
+shifts through the flip-flops' inverting outputs, so the pattern at
+``scan_out`` carries the chain's inversions.
+
+``scan_en`` at 1 selects shift and holds every clock gate open, the
+partitions' root gates included. It must be held at 0 in function mode,
+where sign-off's function checks and equivalence hold it. In shift mode the
+top signed off with +7.40 ns of setup and +18.9 ps of hold slack (t08). The
+project's scan check shifts a pattern through every chain of both levels'
+routed netlists (Huila-DPD own checks, section "Checks"). No ATPG pattern or
+fault coverage has been produced.
+
+ECO revision
+------------
+
+The saturating-accumulate revision changes the partition only. Its layout
+keeps the base partition's ports, pins, outline, clock tree and placement
+(frozen check in e03), with 152 cells added and 444 swapped to SLVT in place
+(e02). The folder ``build/handoff/eco`` holds these views:
+
+=============================  ==============================  =======================
+view                           file                            against the base
+=============================  ==============================  =======================
+partition layout               ``dpd_chain.gds``               differs
+partition abstract             ``dpd_chain.lef``               identical (SHA-256)
+partition timing               ``dpd_chain_SS/TT/FF.lib``      differs
+partition netlist              ``dpd_chain.v``                 differs
+partition parasitics           ``dpd_chain.spef``              differs
+top layout                     ``huila_dpd.gds``               differs by the
+                                                               partition's GDS only
+top abstract                   ``huila_dpd.lef``               written from the ECO
+                                                               database
+top timing                     ``huila_dpd_SS/TT/FF.lib``      differs, with the ECO
+                                                               partition's views inside
+top netlist, parasitics        ``huila_dpd.v``,                written from the ECO
+                               ``huila_dpd.spef``              database
+constraints of both levels     ``LEVEL.func.sdc``,             written from the ECO
+                               ``LEVEL.shift.sdc``             databases
+=============================  ==============================  =======================
+
+The partition's views come from ``flow/abstract.tcl`` on the ECO database, its
+netlist from ``eco/finish.tcl`` and its parasitics from
+``checks/extract.tcl``. The top's database is written by its own ECO stage,
+``eco/top.tcl``, which reads the base top's DEF with the ECO partition's
+abstract and timing views, times and extracts it again, and stops on any
+negative slack. In run e06 it kept +24.3 ps of setup and +19.4 ps of hold
+slack at the flow's extraction, as t07 did, its DEF was byte-identical to that
+of t07, and its netlist differed only in the order of its wire declarations.
+Sign-off's frozen check refuses a start equal to the final layout, so
+``check-frozen_layout`` compares the two top layouts in its place. The top's
+views of the ECO revision are written from the ECO stage's database, with
+the ECO partition's timing views inside, in the same runs a corner as the
+base revision's.
+
+The base revision's layouts are rebuilt by ``make route-dpd_chain`` and
+``make route-huila_dpd``, and the ECO revision's by ``make eco``. That target
+patches a copy of the sources, synthesizes it for the equivalence check,
+applies ``eco/saturating_accumulate.tcl`` and ``eco/finish.tcl`` to the routed
+base partition, writes its views, runs ``eco/top.tcl`` and streams both
+levels. ``make signoff`` builds both revisions, runs sign-off on all four
+configurations and then the project's own checks. ``make handoff`` writes the
+views of both revisions, the ECO revision's through ``make handoff-eco``.
+
+What was not checked
+--------------------
+
+=====================  ==========================================================
+item                   what was done, and why
+=====================  ==========================================================
+DRC                    The deck ran on 42 of the partition's 210 windows (p10,
+                       e03) and on 404 of the top's 2,016 (t08, e05), drawn at
+                       random. Markers in rules that stock blocks also break,
+                       25,533 in 12 rules and 354,029 in 15, were not judged.
+SRAM layout            The kit has no SRAM GDS. The SRAMs are empty cells in the
+                       GDS, and DRC and LVS read them as black boxes with their
+                       LEF pins.
+SRAM timing and power  The kit has typical views only. They serve every corner,
+                       with a derate of 10% on their delays.
+antenna                Not checked, because the kit has no antenna rules.
+LVS                    The kit has no LVS deck. The GDS's metal was traced to the
+                       cells' pins without device extraction, and the top did
+                       not look inside the partitions.
+equivalence            Proved with ``scan_en`` at 0 only. Sign-off's RTL check
+                       left 856 of the top's 11,130 compare points (the router's
+                       filters) to 20,000 random cycles (t08).
+parasitics             One RC corner serves SS and FF, as the platform's rules
+                       hold one.
+drop                   Static only. Dynamic drop and electromigration were not
+                       checked.
+flat timing            Run on the base revision (``check-flat_timing`` on p08
+                       and t07), not on the ECO revision.
+ECO top frozen check   Sign-off stops on it, because its start equals the final
+                       layout. ``check-frozen_layout`` stands in (e06).
+=====================  ==========================================================
+
+The register file's abstract is a copy of the kit's LEF whose M4 supply bars
+end where its M4 obstruction does (``build/lef/fakeregfile_128x64.lef``), and
+the partition was routed against that copy. An SRAM layout that the chip
+merges must match it.
