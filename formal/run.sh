@@ -28,6 +28,8 @@ proofs=(
 # variants that the benches catch, each must be refuted
 variants=(
   "ahb_address_phase tests/cases/ahb_address_phase_idle_only.sed"
+  "set_enable_read_step tests/cases/set_enable_step_inverted.sed"
+  "engine_read_every_cycle tests/cases/load_read_count_inverted.sed"
 )
 
 status=0

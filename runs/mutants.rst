@@ -31,8 +31,8 @@ update limit of tap 1, data to a chain that no stream feeds, the negated
 weight of an odd set, and the positive update limit of tap 0's upper I
 entry), and each of those mutants now fails a run. The five survivors
 below are thought to be equivalent, because no input sequence at the pins
-was found that shows them. One is proved. The others rest on the argument
-given, and stay open items of the benches.
+was found that shows them. Three are proved. The other two rest on the
+argument given, and stay open items of the benches.
 
 .. list-table::
    :header-rows: 1
@@ -48,14 +48,15 @@ given, and stay open items of the benches.
      - the extra enable reads the word of the access again, and the read
        register is loaded only in the step that takes the data, so no output
        changes
-     - argued; the formal check ``set_enable_read_step`` runs out of time
-       before one cycle
+     - proved (``formal/set_enable_read_step``, k-induction on the set
+       store cut)
    * - partition
      - 95, ``dpd_switch.sv:195``, the engine's read request held at 1
      - the engine owns the banks through the whole beam-switch schedule, and
        a read of a single-port bank outside a write changes neither the
        bank nor a register that the switch does not load
-     - argued; the formal check ``engine_read_every_cycle`` runs out of time
+     - proved (``formal/engine_read_every_cycle``, k-induction on the set
+       store cut)
    * - partition
      - 97, ``dpd_adapt.sv:309``, the positive limit of tap 0's upper Q
        update
@@ -77,7 +78,38 @@ given, and stay open items of the benches.
      - proved (``formal/ahb_address_phase``, PDR)
 
 The formal checks stand in ``formal/`` and run with ``make mutant-proofs``
-outside CI. That target fails while any check is undecided, which is the
-case for the two set store checks. ``make mutant-proofs-failing`` runs a
-variant that the benches catch (the address phase taken in IDLE only) and
-must see the AHB proof fail.
+outside CI. That target fails while any check is undecided.
+``make mutant-proofs-failing`` runs one variant for each check that the
+benches catch (the address phase taken in IDLE only, and the partition's
+mutants 106 and 94) and must see each check fail.
+
+The set store checks for 6 and 95 first paired full copies of the banks and
+ran out of time at 330 s before one cycle. They now run on a cut of the set
+store in which the banks keep no contents and each read returns a free
+word, the same in both copies for a read of the same row in the same cycle.
+The cut holds for the full partition because every bank write is asserted
+to agree in both copies, and a repeated read of a single-port bank returns
+the word it read before. The stage-one products and stage-two sums of the
+switch are cut to values that agree whenever their operands do. The mutants'
+extra reads may then load any word, and the proof shows that such a word
+never reaches an output or a bank. With strengthening assertions on the
+register bus and the read registers, k-induction over 14 steps (7 cycles)
+proves both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - before
+     - after
+   * - 6, ``set_enable_read_step``
+     - undecided, BMC with z3 timed out at 330 s before one cycle
+     - proved, k-induction 14 steps, 214 s
+   * - 95, ``engine_read_every_cycle``
+     - undecided, BMC with z3 timed out at 330 s
+     - proved, k-induction 14 steps, 127 s
+
+These figures come from a run of ``formal/run.sh`` at commit 00ed2b9. The
+cut ties ``scan_en`` to 0, so scan shift is not covered, and the cut is
+argued by hand in ``Mutant proofs``, section Set store cut, rather than
+checked against the full banks.

@@ -3,11 +3,12 @@ module set_store_miter
 (
   (* gclk *) input logic                       formal_clock,
   input  logic                                 rst_q,
-  input  logic                                 clock_on,
   input  logic                                 reg_req,
   input  logic                                 reg_write,
   input  logic [REG_ADDRESS_WIDTH-1:0]         reg_addr,
   input  logic [ENTRY_WIDTH-1:0]               reg_wdata,
+  input  logic                                 tdd_q,
+  input  logic                                 in_valid_q,
   input  logic                                 capture_active,
   input  logic                                 capture_done,
   input  logic [NUM_TAPS-1:0][ENTRY_WIDTH-1:0] host_value,
@@ -15,23 +16,17 @@ module set_store_miter
   input  logic                                 switch_q,
   input  logic [DIRECTION_WIDTH-1:0]           beam_dir_q,
   input  logic [NUM_TAPS-1:0][ENTRY_WIDTH-1:0] adapt_lo,
-  input  logic [NUM_TAPS-1:0][ENTRY_WIDTH-1:0] adapt_hi
+  input  logic [NUM_TAPS-1:0][ENTRY_WIDTH-1:0] adapt_hi,
+  input  logic [1:0][1:0][127:0]               bank_word
 );
 
   logic clk = 1'b0;
-  logic enable_latched;
+  logic clock_on;
   logic gated_clk;
 
   always_ff @(posedge formal_clock) begin
     clk <= !clk;
   end
-
-  // root clock gate, latch open while clk is low
-  always_latch begin
-    if (!clk) enable_latched = clock_on;
-  end
-
-  assign gated_clk = clk & enable_latched;
 
   logic                                 reg_ack [2];
   logic [REG_DATA_WIDTH-1:0]            reg_rdata [2];
@@ -84,13 +79,19 @@ module set_store_miter
     `SET_STORE_PORTS(1));
   `SWITCH_MUTANT u_switch_mutant (`SWITCH_PORTS(1));
 
+  // The clock enable follows the RTL copy alone. Its inputs from the pair
+  // are compared outputs, so this holds as long as the outputs agree.
+  dpd_clock_enable u_clock_enable (
+    .clk, .rst_q, .tdd_q, .req_q (req_q[0]), .ack_q (reg_ack[0]), .switch_q, .busy (busy[0]),
+    .capture_active, .in_valid_q, .delay (delay[0]), .scan_en (1'b0), .clock_on, .gated_clk);
+
   // inputs come from registers on clk, so they change only at its rising edge
   logic                                 inputs_valid = 1'b0;
   logic [199:0]                         inputs_before;
   logic [199:0]                         inputs_now;
 
-  assign inputs_now = 200'({rst_q, clock_on, reg_req, reg_write, reg_addr, reg_wdata, capture_active,
-                            capture_done, switch_q, beam_dir_q});
+  assign inputs_now = 200'({rst_q, tdd_q, in_valid_q, reg_req, reg_write, reg_addr, reg_wdata,
+                            capture_active, capture_done, switch_q, beam_dir_q});
 
   always_ff @(posedge formal_clock) begin
     inputs_valid <= 1'b1;
@@ -109,16 +110,22 @@ module set_store_miter
   logic                          ack_before = 1'b0;
   logic [12+1+ENTRY_WIDTH-1:0]   fields_before;
 
+  logic                          in_reset = 1'b1;
+  logic [3:0]                    reset_cycles = 4'd0;
+
   always_ff @(posedge clk) begin
     first <= 1'b0;
+    in_reset <= !rst_q;
+    reset_cycles <= rst_q ? 4'd0 : (reset_cycles == 4'd2) ? 4'd2 : reset_cycles + 4'd1;
     req_before <= reg_req;
     ack_before <= reg_ack[0];
     fields_before <= {reg_addr, reg_write, reg_wdata};
   end
 
   always_comb begin
-    // reset behaviour: the partition starts in reset
-    if (first) assume (!rst_q);
+    // reset behaviour: the partition starts in reset, and a reset lasts 12
+    // cycles or more, which a bound of 2 covers
+    if (in_reset && reset_cycles < 4'd2) assume (!rst_q);
     // register bus of the partition, 1: reg_req stays at 1 until reg_ack is 1
     if (!first && req_before && !ack_before) assume (reg_req);
     // register bus of the partition, 1: request signals are stable while reg_req is 1
@@ -127,14 +134,14 @@ module set_store_miter
     if (!first && !req_before && reg_req) assume (!ack_before);
   end
 
-  // both copies power up in the same state, memories included
+  // both copies power up in the same state
   `define SAME(path) (u_regs_rtl.path == u_regs_mutant.path)
   `define SAME_SWITCH(path) (u_switch_rtl.path == u_switch_mutant.path)
 
   logic same_regs;
   logic same_control;
+  logic same_stage;
   logic same_datapath;
-  logic same_memory;
   logic same_read;
 
   assign same_regs = `SAME(req_q) && `SAME(write_q) && `SAME(addr_q) && `SAME(wdata_q) && `SAME(step)
@@ -154,23 +161,76 @@ module set_store_miter
     assign same_lane[n] = `SAME_SWITCH(g_lane[n].offset_q) && `SAME_SWITCH(g_lane[n].error_q);
   end
 
-  assign same_datapath = `SAME_SWITCH(stage_enable) && `SAME_SWITCH(word_a_q) && `SAME_SWITCH(word_b_q)
-                      && (&same_lane);
+  assign same_stage = `SAME_SWITCH(word_a_q) && `SAME_SWITCH(word_b_q) && (&same_lane);
+  assign same_datapath = `SAME_SWITCH(stage_enable) && same_stage;
 
-  logic [255:0] same_row;
-  for (genvar r = 0; r < 256; r++) begin : g_row
-    assign same_row[r] = `SAME_SWITCH(u_bank0.u_ram.memory[r]) && `SAME_SWITCH(u_bank1.u_ram.memory[r]);
-  end
-
-  assign same_memory = &same_row;
   assign same_read = `SAME_SWITCH(u_bank0.u_ram.rd_out) && `SAME_SWITCH(u_bank1.u_ram.rd_out);
 
   always_comb begin
     if (!inputs_valid) begin
-      assume (same_regs && same_control && same_datapath && same_memory && same_read);
+      assume (same_regs && same_control && same_datapath && same_read);
       assume (!clk);
     end
   end
+
+  // set store banks
+  // The banks hold no contents here, and each read returns a free word,
+  // indexed by copy and bank. Both copies get the same word when they read
+  // the same row in the same cycle, which is sound only while their writes
+  // agree, so that is asserted as well.
+  assign u_switch_rtl.u_bank0.u_ram.word = bank_word[0][0];
+  assign u_switch_rtl.u_bank1.u_ram.word = bank_word[0][1];
+  assign u_switch_mutant.u_bank0.u_ram.word = bank_word[1][0];
+  assign u_switch_mutant.u_bank1.u_ram.word = bank_word[1][1];
+
+  `define RAM(copy, bank) u_switch_``copy.u_bank``bank.u_ram
+  `define BANK_PAIR(bank) \
+    always_comb begin \
+      if (`RAM(rtl, bank).ce_in && `RAM(mutant, bank).ce_in \
+          && `RAM(rtl, bank).addr_in == `RAM(mutant, bank).addr_in) begin \
+        assume (`RAM(rtl, bank).next_word == `RAM(mutant, bank).next_word); \
+      end \
+      assert ((`RAM(rtl, bank).ce_in && `RAM(rtl, bank).we_in) == (`RAM(mutant, bank).ce_in && `RAM(mutant, bank).we_in)); \
+      if (`RAM(rtl, bank).ce_in && `RAM(rtl, bank).we_in) begin \
+        assert (`RAM(rtl, bank).addr_in == `RAM(mutant, bank).addr_in); \
+        assert (`RAM(rtl, bank).wd_in == `RAM(mutant, bank).wd_in); \
+      end \
+    end
+
+  `BANK_PAIR(0)
+  `BANK_PAIR(1)
+
+  // switch arithmetic
+  // The proof script cuts the stage-one products and the stage-two sums to
+  // free values. Each stays a function of its operands, so it agrees in
+  // both copies whenever its operands do. Solving the multipliers bit by
+  // bit instead took minutes for a single step.
+  `define LANE(copy, n) u_switch_``copy.g_lane[n]
+
+  for (genvar n = 0; n < 8; n++) begin : g_arithmetic
+    always_comb begin
+      if (`LANE(rtl, n).difference == `LANE(mutant, n).difference
+          && `SAME_SWITCH(weight_directed)) begin
+        assume (`LANE(rtl, n).product == `LANE(mutant, n).product);
+      end
+      if (`LANE(rtl, n).a_q == `LANE(mutant, n).a_q && `LANE(rtl, n).error_q == `LANE(mutant, n).error_q
+          && `LANE(rtl, n).offset_q == `LANE(mutant, n).offset_q) begin
+        if (`SAME_SWITCH(share_q)) assume (`LANE(rtl, n).sum_a == `LANE(mutant, n).sum_a);
+        if (`LANE(rtl, n).b_q == `LANE(mutant, n).b_q && `SAME_SWITCH(weight_q)) begin
+          assume (`LANE(rtl, n).sum_b == `LANE(mutant, n).sum_b);
+        end
+      end
+    end
+  end
+
+  // from the first reset edge on, every reset register of the pair is known
+  logic settled = 1'b0;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_q) settled <= 1'b1;
+  end
+
+  `include "invariants.svh"
 
   // outputs of the pair
   always_comb begin

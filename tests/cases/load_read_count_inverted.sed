@@ -1,0 +1,1 @@
+s/^  assign load_read = loading_now & !count\[3\];/  assign load_read = loading_now \& count[3];/
