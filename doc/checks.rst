@@ -195,8 +195,9 @@ thought to show get a formal check under ``formal/``, run by
 ``make mutant-proofs`` outside CI. Each check compares the unit's RTL with a
 copy that a ``sed`` line mutates at run time. Only a finished k-induction or
 PDR proof passes, and a bounded or timed-out run fails the target.
-``make mutant-proofs-failing`` runs a variant that the benches catch, which
-must be refuted. ``runs/mutants.rst`` lists which survivors are proved.
+``make mutant-proofs-failing`` runs, for each check, a variant that the
+benches catch, which must be refuted. ``runs/mutants.rst`` lists which
+survivors are proved.
 
 Notes
 -----

@@ -193,7 +193,7 @@ hand-off. Nothing here changes the RTL.
      - Partition mutant survivors 6 and 95 rest on an argument, since their
        formal checks were undecided at 330 s.
      - minor
-     - a further formal attempt on each, recorded with its result; while
-       either stays undecided, the row ``mutant_proofs`` in
-       ``signoff/pending`` keeps it open
+     - both proved by k-induction over 14 steps on a cut of the set store
+       whose banks return free words, equal in both copies for equal reads;
+       the row ``mutant_proofs`` is removed
      - ``make mutant-proofs``, ``runs/mutants.rst``
