@@ -671,7 +671,10 @@ its share:
    * - left at 200 ps of insertion
      - 95.2
 
-In shift mode both levels take 55% of the 10 ns period outside.
+In shift mode the partition's ports take 55% of the 10 ns period outside. The
+top keeps its functional port delays in shift mode, and its scan data ports
+take 20% of the period (2.0 ns) and ``scan_en`` 4% (400 ps), because scan
+paths cross a partition at the far end of the spine.
 
 RTL freeze
 ----------
