@@ -121,8 +121,10 @@ result line names the netlist that it judged.
 Results
 -------
 
-The figures below come from the layouts of one flow run, in which both levels
-were routed (``build/dpd_chain/final.*`` and ``build/huila_dpd/final.*``).
+The figures below come from the release run r02, which rebuilt both levels
+and the ECO revision from a clean checkout and ran ``check-own`` on those
+layouts (``build/dpd_chain/final.*``, ``build/huila_dpd/final.*`` and
+``build/eco/huila_dpd/final.*``).
 
 .. list-table::
    :header-rows: 1
@@ -136,11 +138,12 @@ were routed (``build/dpd_chain/final.*`` and ``build/huila_dpd/final.*``).
        after reset, ``beam_ready`` up 6 cycles after the release
      - RTL
    * - ``scan_shift``
-     - 20 chains, none wrong: partition chains of 2,153 and 2,152 flops,
-       top chains of 3,180 (``dpd_clk``) and 97 (``hclk``)
+     - 20 chains, none wrong: the partition's 2 chains of 2,152 flops each,
+       and the top's 18, of which 16 pass through the partitions and 2 hold
+       the top's 3,180 (``dpd_clk``) and 97 (``hclk``) flops
      - ``final.v`` of both levels
    * - ``slvt_share``
-     - 16.5% in the partition, 16.4% in the top, 16.5% of the 344,009 cells
+     - 16.6% in the partition, 18.1% in the top, 16.8% of the 345,127 cells
        of the design
      - ``final.v`` of both levels
    * - ``floorplan``
@@ -148,18 +151,21 @@ were routed (``build/dpd_chain/final.*`` and ``build/huila_dpd/final.*``).
        top utilization 85.3%
      - ``final.def`` of both levels
    * - ``idle_power``
-     - 7.60 mW idle against 168.25 mW at full load, 4.5% (SRAMs 5.16 and
+     - 8.30 mW idle against 171.77 mW at full load, 4.8% (SRAMs 5.16 and
        142.21 mW, not counted)
      - ``final.v`` and extracted parasitics of both levels, TT
    * - ``flat_timing``
      - no negative slack in either mode (table below), port registers within
-       7.7 ps of their copy's mean at SS and 6.2 ps at FF, copies' mean
-       insertion 426.6 ps at SS with 12.9 ps between copies
+       7.0 ps of their copy's mean at SS and 6.6 ps at FF, copies' mean
+       insertion 487.0 ps at SS with 9.5 ps between copies
      - ``final.v`` and extracted parasitics of both levels
    * - ``ir_split``
-     - not run, since no sign-off report of either level holds an ``ir``
-       result yet
-     -
+     - 0.54% + 1.40% = 1.94% on VDD, 0.51% + 1.53% = 2.04% on VSS
+     - the sign-off reports of ``dpd_chain`` and ``huila_dpd``
+   * - ``frozen_layout``
+     - the ECO top keeps the outline, 766 pins, 820,305 components and 350
+       clock nets of the base top
+     - ``final.def`` of the base and ECO tops
 
 Worst slack of the flat timing, in ps:
 
@@ -171,13 +177,13 @@ Worst slack of the flat timing, in ps:
      - hold at SS
      - hold at FF
    * - ``func``
-     - 24.1
-     - 24.6
-     - 9.0
+     - 14.5
+     - 43.6
+     - 18.2
    * - ``shift``
-     - 7437.5
-     - 24.6
-     - 10.4
+     - 7410.1
+     - 43.6
+     - 18.2
 
 Each check was also seen to fail on its bad input, with these results:
 ``switch_without_reset`` unknown in 200 of 200 partition cycles,
@@ -185,7 +191,8 @@ Each check was also seen to fail on its bad input, with these results:
 ``gate_without_test_enable`` 2 of 2 chains wrong, ``all_slvt`` 100% in the
 partition, ``wide_channel`` a channel of 13.96 um, ``gate_always_on`` idle at
 43.1% of full load, ``flat_uncertainty`` setup and hold near -1.95 ns, and
-``ir_over_budget`` 3.2% on VDD.
+``ir_over_budget`` 3.2% on VDD, and ``moved_clock_buffer`` one component
+changed.
 
 Mutant proofs
 -------------

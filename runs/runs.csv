@@ -29,3 +29,6 @@ s05,dpd_chain,signoff,11.6,0.0,17.8,-,0,5609.9 um2 cells,release bars (--release
 e06,huila_dpd,eco,24.3,0.0,19.4,-,-,-,the top's own ECO stage (eco/top.tcl): base top read with the ECO partition's views and timed again; its DEF equals the base top's byte for byte; sign-off's frozen check stops on that start ('frozen.start is the final layout itself'); check-frozen_layout passes (766 pins; 820305 components; 350 clock nets)
 w01,all,timing,11.6,0.0,15.3,-,-,-,worst paths of p10 (dpd_chain) e03 (ECO) and t08 (huila_dpd) by make worst-paths: three worst setup at SS and hold at FF in func and shift; every worst slack within 3.1 ps of sign-off (worst_paths); figures are sign-off's
 a03,all,synthesis,-,-,-,-,-,-,audit of the synthesized netlists of p10 and t08 (make register-audit): no constant register; 126 equal registers and 31 gates; 0.36% of the design's cells (synthesis_by_module; constant_registers)
+s06,huila_dpd,signoff,33.0,0.0,18.9,-,0,3939.8 um2 cells,release bars (--release) on the t07 layout with p10 inside and the locked outline goal: SIGNOFF PASS with 30 checks in 43 min; die 195377 um2 against 195400; drop 1.40% VDD and 1.53% VSS; 448.6 mW
+e07,dpd_chain,signoff,15.2,0.0,15.3,-,0,5632.9 um2 cells,release bars (--release) on the e02 layout: SIGNOFF PASS with 30 checks; frozen 5 of 5 and goals 6 of 6 pass (dpd_chain_eco)
+r02,all,signoff,11.6,0.0,15.3,-,0,-,release run: make signoff SIGNOFF_FLAGS=--release and make handoff from a clean checkout of b3d4fec in 134 min; DEFs equal to p08 t07 e02 e06; --release SIGNOFF PASS for dpd_chain huila_dpd dpd_chain_eco; huila_dpd_eco FAIL on frozen only (tool row); own checks pass; views written (release_r02)
