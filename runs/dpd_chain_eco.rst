@@ -94,6 +94,19 @@ gave SIGNOFF PASS with 29 checks passed, and its ``levels`` check read the
 partition's passing run e03. The excerpt is in
 ``signoff_huila_dpd_eco_s01.txt``.
 
+The top's own ECO stage (e06). Since the ECO rules ask for a frozen table in
+each ECO configuration, the top's ECO became a stage of its own,
+``eco/top.tcl``. It reads the base top's DEF with the ECO partition's
+abstract and views, times and extracts it again (setup +24.3 ps, hold
++19.4 ps at the flow's extraction) and writes its own database. Its DEF is
+equal byte for byte to the base top's, so sign-off's frozen check stops on
+that start, in e06 and in the release run r02, and the tool row
+``huila_dpd_eco:frozen`` stays open. ``check-frozen_layout`` compares the
+two layouts in its place and passes.
+
+The flow report of the ECO partition counts 309,546 instances against
+310,180 in the base: the 152 added cells took the place of 786 filler cells.
+
 .. list-table::
    :header-rows: 1
 
