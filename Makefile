@@ -12,6 +12,22 @@ PYTHON ?= python3
 
 include tools/tools.mk
 
+# speed grade: empty for release 1.0 at 1.0625 GHz, 1125 for the 1.125 GHz
+# grade, which builds the same RTL with its own period and settings into a
+# folder of its own (make route-1125, signoff-1125, handoff-1125)
+GRADE ?=
+GRADES := 1125
+PERIOD_NS := $(if $(GRADE),0.888889,0.941176)
+CONFIG_dpd_chain := dpd_chain$(GRADE:%=_%)
+CONFIG_huila_dpd := huila_dpd$(GRADE:%=_%)
+FUNC_SDC_dpd_chain := constraints/$(CONFIG_dpd_chain).func.sdc
+FUNC_SDC_huila_dpd := constraints/$(CONFIG_huila_dpd).func.sdc
+GRADE_SETTINGS_dpd_chain := $(GRADE:%=flow/dpd_chain_%.tcl)
+GRADE_SETTINGS_huila_dpd := $(GRADE:%=flow/huila_dpd_%.tcl)
+GRADE_INPUTS_dpd_chain := $(if $(GRADE),flow/dpd_chain.pins)
+GRADE_INPUTS_huila_dpd := $(if $(GRADE),flow/huila_dpd.pins)
+SIGNOFF_DIR ?= $(BUILD)/signoff
+
 LEVELS := dpd_chain huila_dpd
 STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route eco final
 TWO_CORNER_STAGES := cts global_route detail_route eco final
@@ -73,7 +89,7 @@ check-flow: place-dpd_chain flow-stops equivalence-dpd_chain early-dpd_chain ear
 
 # synthesis
 define synth_rules
-$(BUILD)/$(1)/synth.sum: $$(RTL_$(1)) tools/synth.tcl constraints/$(1).func.sdc $$(CONSTRAINTS_$(1)) $$(LIBS_$(1)) FORCE
+$(BUILD)/$(1)/synth.sum: $$(RTL_$(1)) tools/synth.tcl $(FUNC_SDC_$(1)) $$(CONSTRAINTS_$(1)) $$(LIBS_$(1)) FORCE
 	$$(call stamp,$(1) $$(DONT_USE) $$(BLACKBOX_$(1)))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
@@ -82,7 +98,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	@SYNTH_TOP=$(1) SYNTH_RESULTS=$$(@D) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$$(LIBS_$(1))" SYNTH_DONT_USE="$$(DONT_USE)" SYNTH_INCLUDE="rtl" \
 	SYNTH_BLACKBOX="$$(BLACKBOX_$(1))" SYNTH_FILES="$$(RTL_$(1))" \
-	SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_SDC=$(FUNC_SDC_$(1)) \
 	$$(SYNTHESIZE) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
 	@grep -E 'FLOW-040' $$(@D)/synth.log
 
@@ -93,14 +109,14 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # layout stages, each from the database of the one before
 PNR_ENV = LEVEL=$(1) TOP=$(1) RESULTS=$(BUILD)/$(1) THREADS=$(THREADS) \
-	NETLIST=$(BUILD)/$(1)/synth.v SDC=$(if $(SDC_$(1)),$(SDC_$(1)),constraints/$(1).func.sdc) \
-	SLOW_LIBS="$(LIBS_$(1))" MACRO_LEFS="$(LEFS_$(1))" DONT_USE="$(DONT_USE)" EXTRA_SETTINGS="$(EXTRA_SETTINGS)" \
+	NETLIST=$(BUILD)/$(1)/synth.v SDC=$(if $(SDC_$(1)),$(SDC_$(1)),$(FUNC_SDC_$(1))) \
+	SLOW_LIBS="$(LIBS_$(1))" MACRO_LEFS="$(LEFS_$(1))" DONT_USE="$(DONT_USE)" EXTRA_SETTINGS="$(strip $(EXTRA_SETTINGS) $(GRADE_SETTINGS_$(1)))" \
 	FAST_LIBS="$(if $(filter $(2),$(TWO_CORNER_STAGES)),$(FAST_LIBS_$(1)))"
 
 define stage_rules
 $(BUILD)/$(1)/$(2).sum: $(3) flow/$(2).tcl flow/common.tcl flow/$(1).tcl \
-		$(if $(SDC_$(1)),$(SDC_$(1)),constraints/$(1).func.sdc) $$(CONSTRAINTS_$(1)) \
-		$$(LIBS_$(1)) $$(LEFS_$(1)) $(if $(filter $(2),$(TWO_CORNER_STAGES)),$$(FAST_LIBS_$(1))) $(EXTRA_SETTINGS) FORCE
+		$(if $(SDC_$(1)),$(SDC_$(1)),$(FUNC_SDC_$(1))) $$(CONSTRAINTS_$(1)) \
+		$$(LIBS_$(1)) $$(LEFS_$(1)) $(if $(filter $(2),$(TWO_CORNER_STAGES)),$$(FAST_LIBS_$(1))) $(EXTRA_SETTINGS) $(GRADE_SETTINGS_$(1)) $(GRADE_INPUTS_$(1)) FORCE
 	$$(call stamp,$(1) $(2) $(THREADS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
@@ -154,7 +170,7 @@ PICTURE_huila_dpd := --lefs $(SRAM_LEFS) --straps M7 M8 M9 --routing M5 M6 M7 M8
 define picture_rules
 .PHONY: picture-$(1)
 picture-$(1): $(BUILD)/$(1)/final.gds
-	$(KLAYOUT_PYTHON) flow/picture.py $(BUILD)/$(1)/final.gds doc/layout_$(1).png --tech $(BUILD)/$(1)/klayout.lyt $$(PICTURE_$(1))
+	$(KLAYOUT_PYTHON) flow/picture.py $(BUILD)/$(1)/final.gds doc/layout_$(CONFIG_$(1)).png --tech $(BUILD)/$(1)/klayout.lyt $$(PICTURE_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 
@@ -164,14 +180,14 @@ BUMP_PITCH := 30
 .PHONY: power-sources
 power-sources: $(BUILD)/dpd_chain/final.odb $(BUILD)/huila_dpd/final.odb
 	$(PYTHON) flow/power_sources.py partition --top-def $(BUILD)/huila_dpd/final.def \
-		--partition-def $(BUILD)/dpd_chain/final.def --instance u_chain4 --config signoff/dpd_chain.common.toml
+		--partition-def $(BUILD)/dpd_chain/final.def --instance u_chain4 --config signoff/$(CONFIG_dpd_chain).common.toml
 	$(PYTHON) flow/power_sources.py top --top-def $(BUILD)/huila_dpd/final.def --pitch $(BUMP_PITCH) \
-		--config signoff/huila_dpd.common.toml
+		--config signoff/$(CONFIG_huila_dpd).common.toml
 
 # partition views for the top, one session a corner
 CORNERS := SS TT FF
 $(BUILD)/dpd_chain/abstract.sum: $(BUILD)/dpd_chain/final.odb flow/abstract.tcl flow/common.tcl flow/dpd_chain.tcl \
-		constraints/dpd_chain.func.sdc $(CONSTRAINTS_dpd_chain) FORCE
+		$(FUNC_SDC_dpd_chain) $(CONSTRAINTS_dpd_chain) $(GRADE_SETTINGS_dpd_chain) FORCE
 	$(call stamp,abstract $(CORNERS))
 
 $(BLOCK_LEF) $(BLOCK_LIB) $(foreach corner,$(CORNERS),$(BUILD)/dpd_chain/abstract/dpd_chain_$(corner).lib) &: $(BUILD)/dpd_chain/abstract.sum
@@ -398,7 +414,7 @@ level_spef = $(if $(filter %/final.v,$(call layout_netlist,$(1))),$(CHECKS_DIR)/
 STA ?= sta
 IDLE_LIMIT_PCT := 15
 POWER_LOAD_CYCLES := 1000
-POWER_PERIOD_NS := 0.941176
+POWER_PERIOD_NS := $(PERIOD_NS)
 POWER_LIBS := $(call cell_libs,TT) $(SRAM_LIBS)
 POWER_BENCH := rtl/dpd_pkg.sv $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/huila_dpd.json"))["bench"]["files"]))') tb/huila_dpd_power_tb.sv
 POWER_SPEFS = $(if $(call level_spef,huila_dpd),=$(call level_spef,huila_dpd)) \
@@ -419,7 +435,7 @@ check-idle_power: $(call level_spef,dpd_chain) $(call level_spef,huila_dpd)
 		--sta "timeout 3600 $(STA) -no_init -exit -threads 2" \
 		--files $$dir/cells.v $(CELL_MODEL_ICG) $(SRAM_MODELS) $$dir/block.v $$dir/top.v $(POWER_BENCH) \
 		--lib $(POWER_LIBS) --netlist $$dir/block.v $$dir/top.v --spef $(POWER_SPEFS) \
-		--top huila_dpd --sdc constraints/huila_dpd.func.sdc --scope huila_dpd_power_tb/bench/dut \
+		--top huila_dpd --sdc $(FUNC_SDC_huila_dpd) --scope huila_dpd_power_tb/bench/dut \
 		--period-ns $(POWER_PERIOD_NS) --load-cycles $(POWER_LOAD_CYCLES) --limit $(IDLE_LIMIT_PCT) \
 		--label "$(POWER_LABEL)" --work $$dir
 
@@ -434,8 +450,8 @@ check-idle_power-fails:
 
 # static drop of the partition and the top together, per rail, from their sign-off reports
 IR_LIMIT_PCT := 3
-IR_REPORT_dpd_chain ?= $(BUILD)/signoff/dpd_chain/report.json
-IR_REPORT_huila_dpd ?= $(BUILD)/signoff/huila_dpd/report.json
+IR_REPORT_dpd_chain ?= $(SIGNOFF_DIR)/$(CONFIG_dpd_chain)/report.json
+IR_REPORT_huila_dpd ?= $(SIGNOFF_DIR)/$(CONFIG_huila_dpd)/report.json
 
 .PHONY: check-ir_split check-ir_split-fails
 check-ir_split:
@@ -453,7 +469,7 @@ FLAT_NETLIST_dpd_chain ?= $(BUILD)/dpd_chain/final.v
 FLAT_NETLIST_huila_dpd ?= $(BUILD)/huila_dpd/final.v
 FLAT_SPEF_dpd_chain ?= $(if $(wildcard $(BUILD)/dpd_chain/final.def),$(CHECKS_DIR)/parasitics/dpd_chain.spef)
 FLAT_SPEF_huila_dpd ?= $(if $(wildcard $(BUILD)/huila_dpd/final.def),$(CHECKS_DIR)/parasitics/huila_dpd.spef)
-FLAT_FUNC_SDC ?= constraints/huila_dpd.func.sdc
+FLAT_FUNC_SDC ?= $(FUNC_SDC_huila_dpd)
 FLAT_SESSIONS ?=
 PORT_SKEW_LIMIT_PS := 30
 
@@ -521,7 +537,7 @@ register-audit-fails:
 
 # fast checks for CI once both levels are placed, slow ones for make signoff
 CHECKS_FAST := reset_x scan_shift slvt_share floorplan
-CHECKS_SLOW := idle_power flat_timing ir_split frozen_layout
+CHECKS_SLOW := idle_power flat_timing ir_split $(if $(GRADE),drop_in,frozen_layout)
 
 .PHONY: check-own check-own-fast check-own-slow check-own-fails
 check-own: check-own-fast check-own-slow
@@ -563,7 +579,8 @@ $(HANDOFF)/%/SHA256SUMS: $(BUILD)/%/final.gds $(CHECKS_DIR)/parasitics/%.spef fl
 		$(PNR) flow/handoff.tcl > $(HANDOFF)/$*/logs/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$*/logs/$$corner.log; exit 1; }; \
 	done
 	@for mode in func shift; do \
-		$(call PNR_ENV,$*) SDC=constraints/$*.$$mode.sdc CORNER=SS MODE=$$mode VIEWS=$(HANDOFF)/$* \
+		sdc=constraints/$*.$$mode.sdc; [ $$mode = shift ] || sdc=$(FUNC_SDC_$*); \
+		$(call PNR_ENV,$*) SDC=$$sdc CORNER=SS MODE=$$mode VIEWS=$(HANDOFF)/$* \
 		$(PNR) flow/handoff.tcl > $(HANDOFF)/$*/logs/$$mode.log 2>&1 || { tail -20 $(HANDOFF)/$*/logs/$$mode.log; exit 1; }; \
 	done
 	@cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/$*.gds
@@ -571,8 +588,9 @@ $(HANDOFF)/%/SHA256SUMS: $(BUILD)/%/final.gds $(CHECKS_DIR)/parasitics/%.spef fl
 	@cp $(CHECKS_DIR)/parasitics/$*.spef $(HANDOFF)/$*/$*.spef
 	@cd $(HANDOFF)/$* && sha256sum *.* > SHA256SUMS && ls
 
-.PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/SHA256SUMS) handoff-eco
+.PHONY: handoff handoff-levels
+handoff: handoff-levels handoff-eco
+handoff-levels: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/SHA256SUMS)
 
 # saturating-accumulate ECO: the patch applied to a copy of the sources, the
 # copy synthesized for the equivalence check, the script run on the routed
@@ -713,15 +731,15 @@ WORST_SLOW_huila_dpd := $(call cell_libs,SS) $(BUILD)/dpd_chain/abstract/dpd_cha
 WORST_FAST_huila_dpd := $(call cell_libs,FF) $(BUILD)/dpd_chain/abstract/dpd_chain_FF.lib
 worst_paths = $(PYTHON) checks/worst_paths.py --sta "$(STA) -no_init -exit -threads 2" --layout $(1) \
 	--netlist $(2) --spef $(3) --top $(4) --slow-libs "$(WORST_SLOW_$(4))" --fast-libs "$(WORST_FAST_$(4))" \
-	--func-sdc constraints/$(4).func.sdc --shift-sdc constraints/$(4).shift.sdc \
-	--signoff $(BUILD)/signoff/$(1)/report.json --work $(5)
+	--func-sdc $(FUNC_SDC_$(4)) --shift-sdc constraints/$(4).shift.sdc \
+	--signoff $(SIGNOFF_DIR)/$(1)/report.json --work $(5)
 
 .PHONY: worst-paths worst-paths-fails
 worst-paths:
 	@status=0; \
-	$(call worst_paths,dpd_chain,$(BUILD)/dpd_chain/final.v,$(CHECKS_DIR)/parasitics/dpd_chain.spef,dpd_chain,$(WORST_DIR)/dpd_chain) || status=1; \
-	$(call worst_paths,dpd_chain_eco,$(ECO)/dpd_chain/final.v,$(CHECKS_DIR)/parasitics/eco_dpd_chain.spef,dpd_chain,$(WORST_DIR)/dpd_chain_eco) || status=1; \
-	$(call worst_paths,huila_dpd,$(BUILD)/huila_dpd/final.v,$(CHECKS_DIR)/parasitics/huila_dpd.spef,huila_dpd,$(WORST_DIR)/huila_dpd) || status=1; \
+	$(call worst_paths,$(CONFIG_dpd_chain),$(BUILD)/dpd_chain/final.v,$(CHECKS_DIR)/parasitics/dpd_chain.spef,dpd_chain,$(WORST_DIR)/dpd_chain) || status=1; \
+	$(if $(GRADE),,$(call worst_paths,dpd_chain_eco,$(ECO)/dpd_chain/final.v,$(CHECKS_DIR)/parasitics/eco_dpd_chain.spef,dpd_chain,$(WORST_DIR)/dpd_chain_eco) || status=1;) \
+	$(call worst_paths,$(CONFIG_huila_dpd),$(BUILD)/huila_dpd/final.v,$(CHECKS_DIR)/parasitics/huila_dpd.spef,huila_dpd,$(WORST_DIR)/huila_dpd) || status=1; \
 	exit $$status
 
 # a path report cut off inside a path, and a layout without its parasitics, must fail it
@@ -740,3 +758,50 @@ mutant-proofs:
 # variants that the benches catch must each be refuted
 mutant-proofs-failing:
 	formal/run.sh $(BUILD)/formal --failing
+
+# a speed grade: both levels built again into a folder of their own with the
+# grade's period and settings, then signed off and checked as release 1.0 is
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$* BUILD=$(BUILD)/$* SIGNOFF_DIR=$(SIGNOFF_DIR) RELEASE_BUILD=$(BUILD)
+
+.PHONY: $(foreach grade,$(GRADES),route-$(grade) signoff-$(grade) handoff-$(grade) check-own-$(grade))
+$(foreach grade,$(GRADES),route-$(grade)): route-%:
+	$(GRADE_MAKE) route-dpd_chain route-huila_dpd
+$(foreach grade,$(GRADES),signoff-$(grade)): signoff-%: route-dpd_chain route-huila_dpd
+	$(GRADE_MAKE) signoff-grade
+$(foreach grade,$(GRADES),handoff-$(grade)): handoff-%:
+	$(GRADE_MAKE) handoff-levels
+$(foreach grade,$(GRADES),check-own-$(grade)): check-own-%: route-dpd_chain route-huila_dpd
+	$(GRADE_MAKE) check-own
+
+.PHONY: signoff-grade
+signoff-grade: route-dpd_chain route-huila_dpd
+	@test -n "$(GRADE)" || { echo "signoff-grade needs GRADE"; exit 1; }
+	@status=0; \
+	$(SIGNOFF) run signoff/$(CONFIG_dpd_chain).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(CONFIG_huila_dpd).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	exit $$status
+
+# a grade keeps release 1.0's outlines, pins, supply pins and fixed blocks, so
+# that it drops into the same chip floorplan
+RELEASE_BUILD ?= $(BUILD)
+DROP_IN_DEF_dpd_chain ?= $(BUILD)/dpd_chain/final.def
+DROP_IN_DEF_huila_dpd ?= $(BUILD)/huila_dpd/final.def
+
+.PHONY: check-drop_in check-drop_in-fails
+check-drop_in:
+	@status=0; \
+	for level in $(LEVELS); do \
+		case $$level in dpd_chain) def=$(DROP_IN_DEF_dpd_chain);; huila_dpd) def=$(DROP_IN_DEF_huila_dpd);; esac; \
+		$(PYTHON) checks/drop_in.py --name $$level --base $(RELEASE_BUILD)/$$level/final.def --grade $$def || status=1; \
+	done; \
+	exit $$status
+
+# one partition pin moved along its edge must fail it
+check-drop_in-fails:
+	@dir=$(CHECKS_DIR)/cases/moved_pin; mkdir -p $$dir; \
+	sed -f tests/cases/moved_pin.sed $(DROP_IN_DEF_dpd_chain) > $$dir/final.def; \
+	cmp -s $(DROP_IN_DEF_dpd_chain) $$dir/final.def && { echo "FAIL drop_in-fails: the case changed nothing"; exit 1; }; \
+	if $(MAKE) --no-print-directory check-drop_in DROP_IN_DEF_dpd_chain=$$dir/final.def; then \
+		echo "FAIL drop_in-fails: moved_pin passed"; exit 1; fi; \
+	echo "PASS drop_in-fails: moved_pin rejected"

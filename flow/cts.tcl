@@ -86,6 +86,29 @@ report_stage cts_tree
 # setup, then hold at both corners
 bound_loop
 repair_timing -setup
+
+# launch flops of the paths under the margin take the SLVT flavour, which
+# neither synthesis nor the scan swap gives a flop. The layout differs only
+# in the threshold implant, and hold repair below sees the faster stitches.
+if {[info exists launch_swap_margin]} {
+    set swapped {}
+    foreach end [find_timing_paths -path_delay max -slack_max $launch_swap_margin -group_path_count 5000 -endpoint_path_count 1] {
+        set pin [get_property $end startpoint]
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        set name [[$inst getMaster] getName]
+        if {![regsub {^(SDFH.*_ASAP7_75t_)(L|R)$} $name {\1SL} faster]} {
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $faster]
+        lappend swapped [$inst getName]
+    }
+    puts "launch flops swapped to SLVT [llength $swapped]"
+    estimate_parasitics -placement
+    repair_timing -setup
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin

@@ -173,7 +173,21 @@ tapcell -distance $tap_distance \
     -row_min_width $row_min_width
 
 # pins
-if {$role eq "partition"} {
+if {[info exists pin_list]} {
+    # a speed grade keeps the release's pin shapes exactly
+    set tech [[ord::get_db] getTech]
+    set in [open $pin_list]
+    foreach line [split [read $in] \n] {
+        if {$line eq "" || [string match #* $line]} {
+            continue
+        }
+        lassign $line name layer x1 y1 x2 y2
+        set pin [odb::dbBPin_create [[ord::get_db_block] findBTerm $name]]
+        odb::dbBox_create $pin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+        $pin setPlacementStatus PLACED
+    }
+    close $in
+} elseif {$role eq "partition"} {
     # one group after another from west to east
     set total 0
     foreach group $pin_groups {

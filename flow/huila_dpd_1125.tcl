@@ -1,0 +1,2 @@
+# floorplan
+set pin_list flow/huila_dpd.pins
