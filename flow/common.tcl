@@ -8,6 +8,9 @@ source flow/$level.tcl
 if {[info exists ::env(EXTRA_SETTINGS)] && $::env(EXTRA_SETTINGS) ne ""} {
     source $::env(EXTRA_SETTINGS)
 }
+if {![info exists tree_setup_margin]} {
+    set tree_setup_margin 0
+}
 
 # technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef

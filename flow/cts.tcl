@@ -85,7 +85,7 @@ report_stage cts_tree
 
 # setup, then hold at both corners
 bound_loop
-repair_timing -setup
+repair_timing -setup -setup_margin $tree_setup_margin
 
 # launch flops of the paths under the margin take the SLVT flavour, which
 # neither synthesis nor the scan swap gives a flop. The layout differs only
@@ -107,7 +107,7 @@ if {[info exists launch_swap_margin]} {
     }
     puts "launch flops swapped to SLVT [llength $swapped]"
     estimate_parasitics -placement
-    repair_timing -setup
+    repair_timing -setup -setup_margin $tree_setup_margin
 }
 detailed_placement
 estimate_parasitics -placement

@@ -13,7 +13,7 @@ report_stage global_route_first
 bound_loop
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/congestion_repair.rpt
