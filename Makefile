@@ -26,7 +26,7 @@ GRADE_SETTINGS_dpd_chain := $(GRADE:%=flow/dpd_chain_%.tcl)
 GRADE_SETTINGS_huila_dpd := $(GRADE:%=flow/huila_dpd_%.tcl)
 GRADE_INPUTS_dpd_chain := $(if $(GRADE),flow/dpd_chain.pins)
 GRADE_INPUTS_huila_dpd := $(if $(GRADE),flow/huila_dpd.pins)
-SIGNOFF_DIR ?= $(BUILD)/signoff
+SIGNOFF_DIR ?= build/signoff
 
 LEVELS := dpd_chain huila_dpd
 STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route eco final

@@ -17,6 +17,24 @@ dpd_chain,setup_slack_ns,0.011626
 dpd_chain,synth_cells,35621
 dpd_chain,timed_endpoints,22715
 dpd_chain,wire_length_um,261856
+dpd_chain_1125,bench_cycles,14979
+dpd_chain_1125,bench_feedback_latency_cycles,8
+dpd_chain_1125,bench_idle_clocked_cycles,0
+dpd_chain_1125,bench_idle_from_ns,397
+dpd_chain_1125,bench_idle_to_ns,5725
+dpd_chain_1125,bench_throughput_pct,100
+dpd_chain_1125,cell_area_um2,5697.54
+dpd_chain_1125,core_area_um2,19488.1
+dpd_chain_1125,die_area_um2,20096.3
+dpd_chain_1125,excepted_endpoints,0
+dpd_chain_1125,exceptions,1
+dpd_chain_1125,hold_slack_ns,0.016089
+dpd_chain_1125,period_ns,0.888889
+dpd_chain_1125,power_mw,56.1411
+dpd_chain_1125,setup_slack_ns,0.020127
+dpd_chain_1125,synth_cells,36543
+dpd_chain_1125,timed_endpoints,22715
+dpd_chain_1125,wire_length_um,254091
 dpd_chain_eco,bench_cycles,14979
 dpd_chain_eco,bench_feedback_latency_cycles,8
 dpd_chain_eco,bench_idle_clocked_cycles,0
@@ -56,6 +74,27 @@ huila_dpd,setup_slack_ns,0.033042
 huila_dpd,synth_cells,19399
 huila_dpd,timed_endpoints,18955
 huila_dpd,wire_length_um,420908
+huila_dpd_1125,bench_cycles,11438
+huila_dpd_1125,bench_idle_from_ns,325
+huila_dpd_1125,bench_idle_to_ns,2989
+huila_dpd_1125,bench_latency_cycles,11
+huila_dpd_1125,bench_latency_spread_cycles,0
+huila_dpd_1125,bench_throughput_pct,100
+huila_dpd_1125,bench_workload_from_ns,848
+huila_dpd_1125,bench_workload_to_ns,7672
+huila_dpd_1125,cell_area_um2,3976.55
+huila_dpd_1125,core_area_um2,193357
+huila_dpd_1125,die_area_um2,195377
+huila_dpd_1125,excepted_endpoints,590
+huila_dpd_1125,exceptions,7
+huila_dpd_1125,hold_slack_ns,0.017819
+huila_dpd_1125,max_delays_ns,10.8889
+huila_dpd_1125,period_ns,0.888889
+huila_dpd_1125,power_mw,466.133
+huila_dpd_1125,setup_slack_ns,0.048322
+huila_dpd_1125,synth_cells,20081
+huila_dpd_1125,timed_endpoints,18955
+huila_dpd_1125,wire_length_um,420441
 huila_dpd_eco,bench_cycles,11275
 huila_dpd_eco,bench_idle_from_ns,343
 huila_dpd_eco,bench_idle_to_ns,3169
