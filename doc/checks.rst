@@ -100,6 +100,16 @@ Checks
      - no difference
      - ``moved_clock_buffer.sed`` (one clock buffer of the top moved by one
        site)
+   * - ``check-drop_in``
+     - a speed grade keeps release 1.0's outlines, pins, supply pins and fixed
+       blocks, so that it drops into the same chip floorplan
+     - ``checks/drop_in.py`` compares each level's DEF with release 1.0's:
+       the database units, the die area, every pin's direction, use, layers,
+       shapes and place (the net behind a pin aside), and the master, place
+       and orientation of every fixed macro and partition. It runs in place
+       of ``frozen_layout`` in ``make check-own-1125``.
+     - no difference
+     - ``moved_pin.sed`` (one partition pin moved along its edge)
 
 ``checks/verdict.py`` turns a simulation log into the result line, and
 ``checks/extract.tcl`` extracts the parasitics of a routed level from its DEF

@@ -197,3 +197,71 @@ hand-off. Nothing here changes the RTL.
        whose banks return free words, equal in both copies for equal reads;
        the row ``mutant_proofs`` is removed
      - ``make mutant-proofs``, ``runs/mutants.rst``
+
+Speed grade 1.125 GHz
+---------------------
+
+The plan for the 1.125 GHz grade was worked through against release 1.0's
+signed-off timing at a period of 888.9 ps. The grade changes no RTL. The last
+column names what the grade's run records must show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The top's worst path keeps about 37.6 ps of on-chip variation on its
+       504 ps clock tree, which no balancing removes, so its +33.0 ps of
+       release 1.0 becomes about -19 ps at 888.9 ps. Placement times with
+       ideal clocks and does not see it.
+     - blocks the grade
+     - the top is judged after the clock tree with propagated clocks, and
+       repaired with a setup margin of 55 ps at placement and 30 ps after the
+       tree (``flow/huila_dpd_1125.tcl``), taking SLVT cells where the repair
+       needs them
+     - the top's setup slack after the clock tree, +17.6 ps in g01 and
+       +41.1 ps in g04, and at sign-off, +48.3 ps (s10); the g03 top without
+       the margins missed by 14.8 ps (``runs/grade_1125.rst``)
+   * - G2
+     - The flow's reserve of 200 ps on the entry update loop bounds the loop
+       to 688.9 ps, 58.2 ps under what it takes.
+     - costs margin
+     - no reserve at the grade (``loop_slack`` 0 in
+       ``flow/dpd_chain_1125.tcl``), with the loop slack at SS after routing
+       recorded
+     - loop slack at SS after routing, 87.4 ps at the flow's extraction
+       (g04)
+   * - G3
+     - The flow never gives a launch flop the SLVT flavour, because SDF*
+       cells are on the synthesis don't-use list and the scan swap keeps the
+       flavour that synthesis chose. The partition's worst path launches from
+       an RVT SDFHx1 with 109.3 ps of clock to output.
+     - costs margin
+     - after the clock tree, launch flops of paths within 25 ps of failing
+       are swapped in place to SLVT (``launch_swap_margin`` in
+       ``flow/cts.tcl``) and counted in the SLVT share. Hold is repaired
+       after the swap and checked at FF at sign-off.
+     - 23 launch flops swapped in g04; SLVT 17.8% of the design's cells
+       (``check-slvt_share`` on g04); hold at FF +16.1 ps in the partition
+       (s11) and +17.8 ps at the top (s10)
+   * - G4
+     - The 55% and 45% split at 888.9 ps leaves -1.8 ps for the partition's
+       pin wire at release 1.0's 270 ps of root insertion.
+     - cosmetic
+     - the top keeps 55%, and the root insertion is held within 247 ps at SS,
+       as derived in the specification (section "Speed grade 1.125 GHz")
+     - the partition's port timing at sign-off (s11), with 220.8 ps of mean
+       insertion; ``check-flat_timing`` on g04, setup +22.8 ps and hold
+       +16.7 ps
+   * - G5
+     - The 250 cycles of ``DELAY`` fall from 235.3 ns to 222.2 ns, so a loop
+       delay between the two cannot be aligned at the grade.
+     - costs system margin
+     - the limit is stated in the integration notes (Huila-DPD integration,
+       section "Speed grade 1.125 GHz")
+     - none, a documented limit

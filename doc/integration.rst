@@ -462,3 +462,96 @@ The register file's abstract is a copy of the kit's LEF whose M4 supply bars
 end where its M4 obstruction does (``build/lef/fakeregfile_128x64.lef``), and
 the partition was routed against that copy. An SRAM layout that the chip
 merges must match it.
+
+Speed grade 1.125 GHz
+---------------------
+
+The speed grade is the base revision built for ``dpd_clk`` at 1.125 GHz
+(888.889 ps) in function mode. It has the RTL, testbenches and reference
+model of release 1.0, and its own synthesis, placement, sizing, threshold
+voltages, clock trees and routing. ``hclk`` and shift mode are unchanged.
+The grade's figures below come from the sign-off of its partition (s11) and
+top (s10, with power and drop from s12) on the layouts of g04, and from the
+own checks on them.
+
+``make route-1125`` builds both levels into ``build/1125``,
+``make signoff-1125`` signs them off and runs the own checks, and
+``make handoff-1125`` writes the folders ``build/1125/handoff/dpd_chain`` and
+``build/1125/handoff/huila_dpd``. Their views are written as in section
+"Hand-off views", each folder with its ``SHA256SUMS``:
+
+=============  ==============================  ================================
+view           file                            against release 1.0
+=============  ==============================  ================================
+layout         ``LEVEL.gds``                   differs
+abstract       ``LEVEL.lef``                   same outline and pins
+timing         ``LEVEL_SS/TT/FF.lib``          the grade's timing, the top's
+                                               with the grade's partition
+                                               views inside
+netlist        ``LEVEL.v``                     differs
+parasitics     ``LEVEL.spef``                  differs
+constraints    ``LEVEL.func.sdc``,             function mode at 888.889 ps,
+               ``LEVEL.shift.sdc``             shift mode unchanged at 10 ns
+=============  ==============================  ================================
+
+Only the base revision is built at the grade, and there is no ``eco`` folder.
+The grade keeps no reserve on the entry update loop, so the
+saturating-accumulate ECO cannot be applied to its layout. A saturating part
+at 1.125 GHz needs a new build from the patched RTL.
+
+The grade drops into a chip floorplan made for release 1.0. Outline, signal
+pins, supply pins, layers and the micro-bump array are those given in
+sections "Outline and layers" and "Supplies". The grade's floorplan reads
+release 1.0's pin shapes from a list, and ``check-drop_in`` compares the
+outline, pins and fixed blocks of the grade's routed layouts with release
+1.0's.
+
+In function mode the budgets that the constraints derive from the period
+change, and every other port keeps its delay in ps:
+
+==========================================  ============  ============
+budget or limit                             release 1.0   speed grade
+==========================================  ============  ============
+``dpd_rst_n``, ``hresetn``, bridge paths    941.2 ps max  888.9 ps max
+``scan_in[16:0]``, ``scan_out[16:0]``       188.2 ps      177.8 ps
+``scan_en``                                 37.6 ps       35.6 ps
+partition ports (55% of the period)         517.6 ps      488.9 ps
+partition share (45% of the period)         423.5 ps      400.0 ps
+port register skew on ``dpd_clk``           47.1 ps       44.4 ps
+==========================================  ============  ============
+
+The partition's root insertion must stay within 247 ps at SS for its share
+to hold, as derived in the specification (section "Speed grade 1.125 GHz").
+The chip must drive ``dpd_clk`` at 888.889 ps, with jitter and chip-level
+skew within the same 28 ps of setup uncertainty.
+
+Timing views, power, insertion delay and utilization differ from release
+1.0's:
+
+=============================================  ============  ===========
+figure                                         release 1.0   speed grade
+=============================================  ============  ===========
+setup slack, partition                         +11.6 ps      +20.1 ps
+setup slack, top                               +33.0 ps      +48.3 ps
+hold slack, partition                          +17.8 ps      +16.1 ps
+hold slack, top                                +18.9 ps      +17.8 ps
+``dpd_clk`` insertion at SS, partition         233.6 ps      220.8 ps
+``dpd_clk`` insertion at SS, top               503.7 ps      430.1 ps
+``dpd_clk`` port register skew at SS, top      25.6 ps       24.0 ps
+power at TT, whole design                      448.6 mW      466.1 mW
+power at TT, one partition                     54.1 mW       56.1 mW
+utilization in the partition                   52.3%         52.7%
+SLVT share of cells                            16.8%         17.8%
+=============================================  ============  ===========
+
+The release 1.0 figures are those of p10 and t08, with utilization and SLVT
+share from the own checks of r02. The grade's utilization and SLVT share come
+from ``check-floorplan`` and ``check-slvt_share`` on g04.
+
+``DELAY`` reaches 250 cycles at most, because the history buffer holds 256
+samples and is read at ``wp - D - 5``. At 1.125 GHz the longest loop delay
+that the partition can align is therefore 222.2 ns, against 235.3 ns for
+release 1.0. A longer loop needs a deeper history buffer in the RTL.
+
+The limits in section "What was not checked" apply to the grade alike. The
+worst-path listing (run w01) covers release 1.0's layouts only.

@@ -736,3 +736,95 @@ and the gates after them were sized for that. Gates on paths with less than
 10 ps of setup slack therefore take the SLVT flavour of the same cell, whose
 layout differs only in its threshold implant, so no cell moves and no wire
 changes.
+
+Speed grade 1.125 GHz
+---------------------
+
+The speed grade runs ``dpd_clk`` at 1.125 GHz (888.889 ps) in function mode,
+against 1.0625 GHz (941.176 ps) for release 1.0 (commit ``b3d4fec``). It is
+built from the same RTL, reference model and testbenches, and the benches run
+at the grade's period. Synthesis, placement, sizing, the choice of threshold
+voltage, the clock trees and the routing are made again for the grade.
+``hclk`` stays at 400 MHz, asynchronous to ``dpd_clk``, and scan shift at
+100 MHz.
+
+Every other target holds as in release 1.0. The uncertainties stay at 28 ps
+for setup on ``dpd_clk``, 75 ps on ``hclk`` and 8 ps for hold, and the top's
+port delays keep their values in ps. The SLVT share, channel width, routing
+layers, static drop, idle power, latency and feedback latency keep their
+limits. Skew at the port registers stays within 5% of the period, which is
+44.4 ps at the grade.
+
+Partition port budgets. The partition keeps 45% of each port path, and the
+top 55%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - ps
+   * - period
+     - 888.9
+   * - top share (input and output delay of the partition)
+     - 488.9
+   * - partition share
+     - 400.0
+   * - setup uncertainty
+     - 28.0
+   * - root gate insertion at SS
+     - 247.6 at most
+   * - clock to output at SS
+     - 86.0
+   * - late derate of 5% on 333.6 ps
+     - 16.7
+   * - left for the pin wire at 247.6 ps of insertion
+     - 21.7
+   * - left at release 1.0's 270 ps of insertion (derate 17.8)
+     - -1.8
+
+At release 1.0's largest root insertion the split leaves nothing for the pin
+wire. The grade therefore holds the 21.7 ps that release 1.0 left for it and
+bounds the root insertion ``X`` instead. The 5% late derate falls on the
+insertion and the clock to output together::
+
+    400.0 - 28 - 86 - 21.7 = 264.3 = X + 0.05 * (X + 86)
+    X = 247.6 ps
+
+The partition's root gate insertion must stay within 247 ps at SS. Sign-off
+counts the port budgets from the mean clock arrival at the registers, not
+from the root, so the real port paths keep more than this bound gives.
+
+Entry update loop. Release 1.0's flow held the loop to 200 ps of setup slack
+from the clock tree on, as a reserve for the saturating accumulate, which
+used 159.3 ps of it (run e02). At 888.9 ps that reserve would bound the loop
+to 688.9 ps, 58.2 ps less than the loop takes. The grade keeps no reserve,
+and the loop is timed against the period like any other path. The 170 ps of
+loop slack that review item R9 asks for does not apply to the grade. Because
+the loop then has less than 159.3 ps to spare, only the base revision is
+built at this grade, and a saturating part at 1.125 GHz must be a new build
+from the patched RTL rather than an ECO.
+
+Drop-in. The grade must fit a chip floorplan made for release 1.0. It keeps
+the outlines (147.10 x 136.62 um and 624.89 x 312.66 um), the signal pin
+shapes, the supply pins and the micro-bump array. The floorplan places every
+signal pin from a list that ``flow/pin_list.py`` generated from release 1.0's
+routed layouts (``flow/dpd_chain.pins`` and ``flow/huila_dpd.pins``).
+``check-drop_in`` compares the outline, pins and fixed blocks of the grade's
+routed layouts with those of release 1.0. A partition layout with one pin
+moved along its edge (``tests/cases/moved_pin.sed``) must fail it.
+
+Loop delay range. The history buffer is read at ``wp - D - 5``, which limits
+``DELAY`` to 250 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dpd_clk``
+     - longest loop delay
+   * - 1.0625 GHz (release 1.0)
+     - 235.3 ns
+   * - 1.125 GHz (speed grade)
+     - 222.2 ns
+
+Only an RTL change, a deeper history buffer, restores the longer range at the
+grade.

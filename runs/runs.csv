@@ -32,3 +32,16 @@ a03,all,synthesis,-,-,-,-,-,-,audit of the synthesized netlists of p10 and t08 (
 s06,huila_dpd,signoff,33.0,0.0,18.9,-,0,3939.8 um2 cells,release bars (--release) on the t07 layout with p10 inside and the locked outline goal: SIGNOFF PASS with 30 checks in 43 min; die 195377 um2 against 195400; drop 1.40% VDD and 1.53% VSS; 448.6 mW
 e07,dpd_chain,signoff,15.2,0.0,15.3,-,0,5632.9 um2 cells,release bars (--release) on the e02 layout: SIGNOFF PASS with 30 checks; frozen 5 of 5 and goals 6 of 6 pass (dpd_chain_eco)
 r02,all,signoff,11.6,0.0,15.3,-,0,-,release run: make signoff SIGNOFF_FLAGS=--release and make handoff from a clean checkout of b3d4fec in 134 min; DEFs equal to p08 t07 e02 e06; --release SIGNOFF PASS for dpd_chain huila_dpd dpd_chain_eco; huila_dpd_eco FAIL on frozen only (tool row); own checks pass; views written (release_r02)
+g01,dpd_chain,final,19.0,0.0,17.4,-,0,-,speed grade 1.125 GHz: synthesis at 888.889 ps (36548 cells) and no reserve on the entry loop; loop slack 99.7 ps; pins placed anew by the netlist so not drop-in (grade_1125)
+g01,huila_dpd,final,2.2,0.0,14.9,-,0,-,speed grade top on the g01 partition; worst path u_registers.fb_route to u_spine0.fb_i through six hold buffers that keep 101 ps of hold slack at FF (grade_1125)
+s07,dpd_chain,signoff,23.8,0.0,17.5,-,0,-,sign-off of g01 (dpd_chain_1125): timing passes; power and ir fail because the bench ran at 0.942 ns; record had no row yet (grade_1125)
+s08,huila_dpd,signoff,21.0,0.0,15.2,-,-,-,sign-off's slack check alone (--only slack) on the g01 top (huila_dpd_1125)
+g02,dpd_chain,final,14.4,0.0,16.2,-,0,52.7% of core,pins from release 1.0's list; 23 launch flops swapped to SLVT after the tree; bench runs at +period_ns=0.888889; loop slack 87.4 ps; insertion 223.1 ps at SS (grade_1125)
+g02,huila_dpd,final,5.3,0.0,16.1,-,0,-,top on g02; 323 pins 1 nm longer than release 1.0's because the pin placer centres each pin (grade_1125)
+g03,dpd_chain,final,14.4,0.0,16.2,-,0,52.7% of core,pin boxes in database units; the layout equals g02's
+g03,huila_dpd,final,-14.8,-,18.8,-,0,-,drop-in passes; worst path u_registers.stream_gain to the router's gain sums launched 58 ps late through RVT full adders; -8.6 ps at global route (grade_1125)
+s09,dpd_chain,signoff,20.1,0.0,16.1,-,0,5697.5 um2 cells,sign-off of g03 (dpd_chain_1125) with --record: SIGNOFF PASS with 28 checks; 56.1 mW; drop 0.56%
+g04,huila_dpd,final,42.7,0.0,19.0,-,0,85.3% of core,setup margin 55 ps at placement and 30 ps after the tree; +41.1 ps after the tree and +30.5 ps at global route; partition equal to g03 (grade_1125)
+s10,huila_dpd,signoff,48.3,0.0,17.8,-,0,3976.5 um2 cells,sign-off of g04 (huila_dpd_1125) with --record: every check passes but levels, because the partition's GDS was streamed again after s09 and no run had judged that file; insertion 430.1 ps; port skew 24.0 ps
+s11,dpd_chain,signoff,20.1,0.0,16.1,-,0,5697.5 um2 cells,s09 repeated on the same layout after its GDS was streamed again (dpd_chain_1125): SIGNOFF PASS with 29 checks; record within 2%
+s12,huila_dpd,signoff,-,-,-,-,-,-,levels power and ir (--only) of huila_dpd_1125 on g04 with s11 inside and --record: all pass; 466.1 mW; drop 1.45% VDD and 1.59% VSS
