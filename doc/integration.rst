@@ -554,4 +554,5 @@ that the partition can align is therefore 222.2 ns, against 235.3 ns for
 release 1.0. A longer loop needs a deeper history buffer in the RTL.
 
 The limits in section "What was not checked" apply to the grade alike. The
-worst-path listing (run w01) covers release 1.0's layouts only.
+worst paths of the grade's layouts are listed in run w02
+(``runs/worst_paths_1125.rst``), those of release 1.0 in run w01.

@@ -45,3 +45,5 @@ g04,huila_dpd,final,42.7,0.0,19.0,-,0,85.3% of core,setup margin 55 ps at placem
 s10,huila_dpd,signoff,48.3,0.0,17.8,-,0,3976.5 um2 cells,sign-off of g04 (huila_dpd_1125) with --record: every check passes but levels, because the partition's GDS was streamed again after s09 and no run had judged that file; insertion 430.1 ps; port skew 24.0 ps
 s11,dpd_chain,signoff,20.1,0.0,16.1,-,0,5697.5 um2 cells,s09 repeated on the same layout after its GDS was streamed again (dpd_chain_1125): SIGNOFF PASS with 29 checks; record within 2%
 s12,huila_dpd,signoff,-,-,-,-,-,-,levels power and ir (--only) of huila_dpd_1125 on g04 with s11 inside and --record: all pass; 466.1 mW; drop 1.45% VDD and 1.59% VSS
+w02,all,timing,20.1,0.0,16.1,-,-,-,worst paths of the grade's g04 layouts (dpd_chain_1125 s11 and huila_dpd_1125 s10) by make GRADE=1125 BUILD=build/1125 worst-paths: every worst slack within 4.2 ps of sign-off (worst_paths_1125)
+f01,huila_dpd,signoff,-,-,-,-,-,-,sign-off's frozen check of huila_dpd_eco (--only frozen) tried again with version 1.6d on the rebuilt ECO top: it still stops with 'frozen.start is the final layout itself'; the tool row stays
