@@ -203,7 +203,7 @@ Speed grade 1.125 GHz
 
 The plan for the 1.125 GHz grade was worked through against release 1.0's
 signed-off timing at a period of 888.9 ps. The grade changes no RTL. The last
-column names what the grade's run records must show.
+column names the runs that cover each item (``runs/grade_1125.rst``).
 
 .. list-table::
    :header-rows: 1
