@@ -134,7 +134,9 @@ Results
 The figures below come from the release run r02, which rebuilt both levels
 and the ECO revision from a clean checkout and ran ``check-own`` on those
 layouts (``build/dpd_chain/final.*``, ``build/huila_dpd/final.*`` and
-``build/eco/huila_dpd/final.*``).
+``build/eco/huila_dpd/final.*``). The speed grade's own checks ran on its
+layouts in ``build/1125`` in the release run r03, with ``drop_in`` in place of
+``frozen_layout``, and all passed (``runs/release_r03.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -47,3 +47,4 @@ s11,dpd_chain,signoff,20.1,0.0,16.1,-,0,5697.5 um2 cells,s09 repeated on the sam
 s12,huila_dpd,signoff,-,-,-,-,-,-,levels power and ir (--only) of huila_dpd_1125 on g04 with s11 inside and --record: all pass; 466.1 mW; drop 1.45% VDD and 1.59% VSS
 w02,all,timing,20.1,0.0,16.1,-,-,-,worst paths of the grade's g04 layouts (dpd_chain_1125 s11 and huila_dpd_1125 s10) by make GRADE=1125 BUILD=build/1125 worst-paths: every worst slack within 4.2 ps of sign-off (worst_paths_1125)
 f01,huila_dpd,signoff,-,-,-,-,-,-,sign-off's frozen check of huila_dpd_eco (--only frozen) tried again with version 1.6d on the rebuilt ECO top: it still stops with 'frozen.start is the final layout itself'; the tool row stays
+r03,all,signoff,20.1,0.0,16.1,-,0,-,release run of 1.1 (0fee88a) from a clean checkout: grade DEFs equal to g04 and release 1.0's four equal to a clean build of b3d4fec; make signoff-1125 --release SIGNOFF PASS for dpd_chain_1125 and huila_dpd_1125 with every own check (99 min); make signoff --release as r02 (133 min); views written (release_r03)
