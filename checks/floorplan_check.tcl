@@ -68,16 +68,29 @@ check placement {
 if {$level eq "dpd_chain"} {
     check utilization {
         set area 0.0
+        set spare_area 0.0
+        set spares 0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
             if {[$master getType] eq "CORE_SPACER"} {
                 continue
             }
-            set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+            set cell_area [expr {[$master getWidth] * double([$master getHeight])}]
+            set area [expr {$area + $cell_area}]
+            if {[string match spare* [$inst getName]]} {
+                set spare_area [expr {$spare_area + $cell_area}]
+                incr spares
+            }
         }
-        set percent [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+        set core_area [expr {[$core dx] * double([$core dy])}]
+        set percent [expr {100.0 * $area / $core_area}]
         set goal [dict get $target utilization]
         puts [format "FIGURE utilization_pct_dpd_chain %.1f" $percent]
+        if {$spares} {
+            puts [format "FIGURE utilization_pct_dpd_chain_without_spares %.1f" [expr {100.0 * ($area - $spare_area) / $core_area}]]
+            puts "FIGURE spare_cells_dpd_chain $spares"
+            puts [format "FIGURE spare_area_um2_dpd_chain %.2f" [expr {$spare_area / $dbu / $dbu}]]
+        }
         verdict utilization [expr {abs($percent - $goal) <= [dict get $target tolerance]}] \
             [format "%.1f%% of the core, target %.1f%%" $percent $goal]
         verdict utilization_setting [expr {abs(100.0 * $utilization - $goal) < 0.01}] \
@@ -204,6 +217,8 @@ if {$level eq "dpd_chain"} {
     check utilization {
         set block_area 0.0
         set cell_area 0.0
+        set spare_area 0.0
+        set spares 0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
             if {[$master getType] eq "CORE_SPACER"} {
@@ -215,12 +230,24 @@ if {$level eq "dpd_chain"} {
             } else {
                 set cell_area [expr {$cell_area + $area}]
             }
+            if {[string match spare* [$inst getName]]} {
+                set spare_area [expr {$spare_area + $area}]
+                incr spares
+            }
         }
         set core_area [expr {[$core dx] * double([$core dy])}]
         set percent [expr {100.0 * ($block_area + $cell_area) / $core_area}]
         set outside [expr {100.0 * $cell_area / ($core_area - $block_area)}]
         puts [format "FIGURE utilization_pct_huila_dpd %.1f" $percent]
         puts [format "FIGURE top_cell_utilization_pct %.1f" $outside]
+        if {$spares} {
+            puts [format "FIGURE utilization_pct_huila_dpd_without_spares %.1f" \
+                [expr {100.0 * ($block_area + $cell_area - $spare_area) / $core_area}]]
+            puts [format "FIGURE top_cell_utilization_pct_without_spares %.1f" \
+                [expr {100.0 * ($cell_area - $spare_area) / ($core_area - $block_area)}]]
+            puts "FIGURE spare_cells_huila_dpd $spares"
+            puts [format "FIGURE spare_area_um2_huila_dpd %.2f" [expr {$spare_area / $dbu / $dbu}]]
+        }
     }
 
     check pin_sides {
@@ -341,12 +368,20 @@ check scan_chains {
         }
         puts "chain $index: $length flops"
     }
+    # spare flops keep D, SI and SE tied low and stay off the chains until a
+    # change of metal uses one. Stitched with SE tied low, a spare would load
+    # its D in shift and break the chain, so they are counted apart.
     set loose 0
+    set spare_flops 0
     set plain 0
     foreach inst $cells {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && ![dict exists $stitched [$inst getName]]} {
-            incr loose
+            if {[string match spare* [$inst getName]]} {
+                incr spare_flops
+            } else {
+                incr loose
+            }
         }
         if {[string match DFFHQN* $master]} {
             incr plain
@@ -375,7 +410,11 @@ check scan_chains {
             }
         }
     }
-    verdict scan_chains [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : "[llength $scan_chains] chains, [dict size $stitched] flops"}]
+    set summary "[llength $scan_chains] chains, [dict size $stitched] flops"
+    if {$spare_flops} {
+        append summary ", $spare_flops spare flops off the chains"
+    }
+    verdict scan_chains [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : $summary}]
 }
 
 if {$failures} {

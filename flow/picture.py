@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import re
 
 import klayout.db as db
@@ -15,7 +16,17 @@ parser.add_argument("--strap-width", type=float, default=0.1, help="narrowest st
 parser.add_argument("--supplies", nargs="*", default=["VDD", "VSS"], help="nets whose pins are not marked")
 parser.add_argument("--title", help="line drawn above the legend (default: cell name and die size)")
 parser.add_argument("--width", type=int, default=1400, help="image width (pixels)")
+parser.add_argument("--highlight", nargs=2, action="append", default=[], metavar=("PATTERN", "COLOUR"),
+                    help="instances whose name matches the glob pattern, filled in the colour (#RRGGBB) over the picture")
 args = parser.parse_args()
+
+highlights = []
+for pattern, colour in args.highlight:
+    match = re.fullmatch(r"#?([0-9A-Fa-f]{6})", colour)
+    if not match:
+        parser.error(f"--highlight {pattern}: colour {colour} is not #RRGGBB")
+    label = re.sub(r"[*?_\[\]]+$", "", pattern) or pattern
+    highlights.append((pattern, int(match.group(1), 16), f"{label} cells"))
 
 # layer names from the LEF/DEF layer map of the technology file
 layer_map = {}
@@ -90,6 +101,27 @@ for cell in layout.each_cell():
 
 if unknown:
     raise SystemExit(f"{args.gds}: empty cells with no LEF outline: {' '.join(sorted(unknown))}")
+
+# highlighted instances by the name that the stream keeps as property 1 of
+# each placed cell, marked in the cell that places them so that a partition's
+# own highlights repeat with every copy of it
+highlighted = []
+if highlights:
+    instances = [(cell, inst, inst.property(1)) for cell in layout.each_cell() for inst in cell.each_inst()]
+    if not any(name is not None for cell, inst, name in instances):
+        raise SystemExit(f"{args.gds}: no instance names in the stream to match --highlight against")
+    for index, (pattern, colour, label) in enumerate(highlights):
+        layer = layout.layer(1100 + index, 0)
+        found = 0
+        for cell, inst, name in instances:
+            if name is None or not fnmatch.fnmatchcase(str(name), pattern):
+                continue
+            box = inst.bbox(boundary) if boundary is not None else db.Box()
+            cell.shapes(layer).insert(inst.bbox() if box.empty() else box)
+            found += 1
+        if not found:
+            raise SystemExit(f"{args.gds}: no instance matches --highlight {pattern}")
+        highlighted.append((layer, found))
 
 # wires of the level itself, told from its straps by their width
 strap_limit = int(round(args.strap_width / dbu))
@@ -167,6 +199,8 @@ for metal in args.straps:
         styles.append((f"{metal} strap", markers[f"strap {metal}"], (0, 0), color, color, 0, 1))
 if blocks_present:
     styles.append(("partition", markers["blocks"], (1, 1), 0x1B3A5C, 0x1B3A5C, hollow, 6))
+for (pattern, colour, label), (layer, found) in zip(highlights, highlighted):
+    styles.append((label, layer, (0, deepest), colour, colour, 0, 1))
 styles += [
     ("signal pin", markers["pins"], (0, 0), 0xE0115F, 0x900C3F, 0, 1),
     (None, die_layer, (0, 0), 0x000000, 0x000000, hollow, 3),
@@ -239,3 +273,5 @@ height = int(round(args.width * picture.height() / picture.width()))
 view.save_image_with_options(args.output, args.width, height, 1, 3, 0, picture, False)
 print(f"{args.output}: {top.name}, {args.width} x {height} pixels, {counts['macros']} macro and "
       f"{counts['blocks']} partition masters, {counts['cells']} cell masters, {pins} signal pins")
+for (pattern, colour, label), (layer, found) in zip(highlights, highlighted):
+    print(f"{args.output}: {found} instances named {pattern}, a partition counted once")
