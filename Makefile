@@ -17,16 +17,22 @@ include tools/tools.mk
 # folder of its own (make route-1125, signoff-1125, handoff-1125)
 GRADE ?=
 GRADES := 1125
+# spared variant: empty for release 1.0, spare for release 1.2's base with
+# spare cells at release 1.0's clock, built into a folder of its own
+# (make route-spare, eco-metal, signoff-spare, handoff-spare)
+VARIANT ?=
+TAG := $(or $(GRADE),$(VARIANT))
 PERIOD_NS := $(if $(GRADE),0.888889,0.941176)
-CONFIG_dpd_chain := dpd_chain$(GRADE:%=_%)
-CONFIG_huila_dpd := huila_dpd$(GRADE:%=_%)
-FUNC_SDC_dpd_chain := constraints/$(CONFIG_dpd_chain).func.sdc
-FUNC_SDC_huila_dpd := constraints/$(CONFIG_huila_dpd).func.sdc
-GRADE_SETTINGS_dpd_chain := $(GRADE:%=flow/dpd_chain_%.tcl)
-GRADE_SETTINGS_huila_dpd := $(GRADE:%=flow/huila_dpd_%.tcl)
-GRADE_INPUTS_dpd_chain := $(if $(GRADE),flow/dpd_chain.pins)
-GRADE_INPUTS_huila_dpd := $(if $(GRADE),flow/huila_dpd.pins)
+CONFIG_dpd_chain := dpd_chain$(TAG:%=_%)
+CONFIG_huila_dpd := huila_dpd$(TAG:%=_%)
+FUNC_SDC_dpd_chain := constraints/dpd_chain$(GRADE:%=_%).func.sdc
+FUNC_SDC_huila_dpd := constraints/huila_dpd$(GRADE:%=_%).func.sdc
+GRADE_SETTINGS_dpd_chain := $(TAG:%=flow/dpd_chain_%.tcl)
+GRADE_SETTINGS_huila_dpd := $(TAG:%=flow/huila_dpd_%.tcl)
+GRADE_INPUTS_dpd_chain := $(if $(TAG),flow/dpd_chain.pins) $(if $(VARIANT),flow/spares.tcl flow/dpd_chain_spare.swaps)
+GRADE_INPUTS_huila_dpd := $(if $(TAG),flow/huila_dpd.pins) $(if $(VARIANT),flow/spares.tcl)
 SIGNOFF_DIR ?= build/signoff
+METAL := $(BUILD)/metal
 
 LEVELS := dpd_chain huila_dpd
 STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route eco final
@@ -165,8 +171,9 @@ $(foreach level,$(LEVELS),$(eval $(call stream_rules,$(level))))
 
 # layout pictures for the documents, drawn from the streams with KLayout's Python modules
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
-PICTURE_dpd_chain := --lefs $(SRAM_LEFS) --straps M5 M6 --routing M5 M6
-PICTURE_huila_dpd := --lefs $(SRAM_LEFS) --straps M7 M8 M9 --routing M5 M6 M7 M8 M9 --width 1500
+PICTURE_SPARES := $(if $(VARIANT),--highlight 'spare*' '#00A5E0')
+PICTURE_dpd_chain := --lefs $(SRAM_LEFS) --straps M5 M6 --routing M5 M6 $(PICTURE_SPARES)
+PICTURE_huila_dpd := --lefs $(SRAM_LEFS) --straps M7 M8 M9 --routing M5 M6 M7 M8 M9 --width 1500 $(PICTURE_SPARES)
 define picture_rules
 .PHONY: picture-$(1)
 picture-$(1): $(BUILD)/$(1)/final.gds
@@ -323,7 +330,9 @@ check-reset_x-fails:
 	done
 # scan shift through every chain of the stitched netlists, the routed one where it exists
 CELL_MODEL_LIBS := $(call cell_libs,TT)
-layout_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/detail_place.v)
+# the layouts that the own checks judge: the build's own, or the metal revision's (LAYOUT=$(METAL))
+LAYOUT ?= $(BUILD)
+layout_netlist = $(firstword $(wildcard $(LAYOUT)/$(1)/final.v) $(LAYOUT)/$(1)/detail_place.v)
 SCAN_NETLIST_dpd_chain ?= $(call layout_netlist,dpd_chain)
 SCAN_NETLIST_huila_dpd ?= $(call layout_netlist,huila_dpd)
 SCAN_CLOCKS_dpd_chain := dpd_clk
@@ -377,7 +386,7 @@ check-slvt_share-fails:
 	echo "PASS slvt_share-fails: all_slvt rejected"
 
 # floorplan, channels and utilization on the latest layout of each level, without rebuilding it
-layout_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/detail_place.def)
+layout_def = $(firstword $(wildcard $(LAYOUT)/$(1)/final.def) $(LAYOUT)/$(1)/detail_place.def)
 FLOORPLAN_DEF_dpd_chain ?= $(call layout_def,dpd_chain)
 FLOORPLAN_DEF_huila_dpd ?= $(call layout_def,huila_dpd)
 
@@ -403,8 +412,21 @@ check-floorplan-fails:
 		echo "FAIL floorplan-fails: wide_channel passed"; exit 1; fi; \
 	echo "PASS floorplan-fails: wide_channel rejected"
 
+# a functional scan flop left off the chains beside a spare flop must fail it
+.PHONY: check-floorplan-spare-fails
+check-floorplan-spare-fails:
+	@dir=$(CHECKS_DIR)/cases/loose_flop; mkdir -p $$dir; \
+	LEFS="$(LEFS_dpd_chain)" DEF=$(FLOORPLAN_DEF_dpd_chain) OUT=$$dir/layout.def \
+		timeout 600 $(OPENROAD) -exit -no_init tests/cases/loose_flop.tcl > $$dir/case.log 2>&1 \
+		|| { echo "FAIL floorplan-spare-fails: could not make the case, see $$dir/case.log"; exit 1; }; \
+	if $(MAKE) --no-print-directory check-floorplan-dpd_chain FLOORPLAN_DEF_dpd_chain=$$dir/layout.def CHECKS_DIR=$$dir; then \
+		echo "FAIL floorplan-spare-fails: loose_flop passed"; exit 1; fi; \
+	grep -qE '^FAIL scan_chains: (.*; )?1 scan flops on no chain' $$dir/floorplan/dpd_chain.log \
+		|| { echo "FAIL floorplan-spare-fails: loose_flop failed for another reason, see $$dir/floorplan/dpd_chain.log"; exit 1; }; \
+	echo "PASS floorplan-spare-fails: loose_flop rejected"
+
 # parasitics of a routed level, extracted here when the flow writes none
-$(CHECKS_DIR)/parasitics/%.spef: $(BUILD)/%/final.def checks/extract.tcl
+$(CHECKS_DIR)/parasitics/%.spef: $(LAYOUT)/%/final.def checks/extract.tcl
 	@mkdir -p $(@D)
 	@LEFS="$(LEFS_$*)" DEF=$< SPEF=$@ timeout 1200 $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) checks/extract.tcl > $(@D)/$*.log 2>&1 \
 		|| { rm -f $@; echo "FAIL parasitics_$*: extraction failed, see $(@D)/$*.log"; exit 1; }
@@ -465,10 +487,10 @@ check-ir_split-fails:
 	echo "PASS ir_split-fails: ir_over_budget rejected"
 
 # flat timing of the routed top with every partition copy, and the clock at the partitions' port registers
-FLAT_NETLIST_dpd_chain ?= $(BUILD)/dpd_chain/final.v
-FLAT_NETLIST_huila_dpd ?= $(BUILD)/huila_dpd/final.v
-FLAT_SPEF_dpd_chain ?= $(if $(wildcard $(BUILD)/dpd_chain/final.def),$(CHECKS_DIR)/parasitics/dpd_chain.spef)
-FLAT_SPEF_huila_dpd ?= $(if $(wildcard $(BUILD)/huila_dpd/final.def),$(CHECKS_DIR)/parasitics/huila_dpd.spef)
+FLAT_NETLIST_dpd_chain ?= $(LAYOUT)/dpd_chain/final.v
+FLAT_NETLIST_huila_dpd ?= $(LAYOUT)/huila_dpd/final.v
+FLAT_SPEF_dpd_chain ?= $(if $(wildcard $(LAYOUT)/dpd_chain/final.def),$(CHECKS_DIR)/parasitics/dpd_chain.spef)
+FLAT_SPEF_huila_dpd ?= $(if $(wildcard $(LAYOUT)/huila_dpd/final.def),$(CHECKS_DIR)/parasitics/huila_dpd.spef)
 FLAT_FUNC_SDC ?= $(FUNC_SDC_huila_dpd)
 FLAT_SESSIONS ?=
 PORT_SKEW_LIMIT_PS := 30
@@ -497,14 +519,15 @@ check-flat_timing-fails:
 # the top's ECO layout against the base top's: outline, pins, placement and clock nets.
 # It stands in for sign-off's frozen check, which refuses a start equal to the final layout.
 FROZEN_BASE ?= $(BUILD)/huila_dpd/final.def
-FROZEN_REVISION ?= $(BUILD)/eco/huila_dpd/final.def
+FROZEN_BUILT := $(if $(VARIANT),$(METAL),$(BUILD)/eco)/huila_dpd/final.odb
+FROZEN_REVISION ?= $(FROZEN_BUILT:.odb=.def)
 
 .PHONY: check-frozen_layout check-frozen_layout-fails
-check-frozen_layout: $(BUILD)/eco/huila_dpd/final.odb
+check-frozen_layout: $(FROZEN_BUILT)
 	@$(PYTHON) checks/frozen_layout.py --base $(FROZEN_BASE) --revision $(FROZEN_REVISION)
 
 # one clock buffer moved by a site must fail it
-check-frozen_layout-fails: $(BUILD)/eco/huila_dpd/final.odb
+check-frozen_layout-fails: $(FROZEN_BUILT)
 	@dir=$(CHECKS_DIR)/cases/moved_clock_buffer; mkdir -p $$dir; \
 	sed -f tests/cases/moved_clock_buffer.sed $(FROZEN_REVISION) > $$dir/final.def; \
 	cmp -s $(FROZEN_REVISION) $$dir/final.def && { echo "FAIL frozen_layout-fails: the case changed nothing"; exit 1; }; \
@@ -537,13 +560,13 @@ register-audit-fails:
 
 # fast checks for CI once both levels are placed, slow ones for make signoff
 CHECKS_FAST := reset_x scan_shift slvt_share floorplan
-CHECKS_SLOW := idle_power flat_timing ir_split $(if $(GRADE),drop_in,frozen_layout)
+CHECKS_SLOW := idle_power flat_timing ir_split $(if $(GRADE),drop_in,$(if $(VARIANT),drop_in) frozen_layout)
 
 .PHONY: check-own check-own-fast check-own-slow check-own-fails
 check-own: check-own-fast check-own-slow
 check-own-fast: $(foreach check,$(CHECKS_FAST),check-$(check))
 check-own-slow: $(foreach check,$(CHECKS_SLOW),check-$(check))
-check-own-fails: $(foreach check,$(CHECKS_FAST) $(CHECKS_SLOW),check-$(check)-fails)
+check-own-fails: $(foreach check,$(CHECKS_FAST) $(CHECKS_SLOW),check-$(check)-fails) $(if $(VARIANT),check-floorplan-spare-fails)
 
 # every level and the ECO revision from a clean checkout to GDS, then sign-off and the own checks;
 # each step runs even when an earlier one fails, and any failure fails the target.
@@ -785,8 +808,8 @@ signoff-grade: route-dpd_chain route-huila_dpd
 # a grade keeps release 1.0's outlines, pins, supply pins and fixed blocks, so
 # that it drops into the same chip floorplan
 RELEASE_BUILD ?= $(BUILD)
-DROP_IN_DEF_dpd_chain ?= $(BUILD)/dpd_chain/final.def
-DROP_IN_DEF_huila_dpd ?= $(BUILD)/huila_dpd/final.def
+DROP_IN_DEF_dpd_chain ?= $(LAYOUT)/dpd_chain/final.def
+DROP_IN_DEF_huila_dpd ?= $(LAYOUT)/huila_dpd/final.def
 
 .PHONY: check-drop_in check-drop_in-fails
 check-drop_in:
@@ -805,3 +828,121 @@ check-drop_in-fails:
 	if $(MAKE) --no-print-directory check-drop_in DROP_IN_DEF_dpd_chain=$$dir/final.def; then \
 		echo "FAIL drop_in-fails: moved_pin passed"; exit 1; fi; \
 	echo "PASS drop_in-fails: moved_pin rejected"
+
+# release 1.2: spare cells at both levels (VARIANT=spare, into build/spare), and
+# the saturating accumulate made from them by a change of metal and vias only
+SPARE_MAKE = $(MAKE) --no-print-directory VARIANT=spare BUILD=$(BUILD)/spare SIGNOFF_DIR=$(SIGNOFF_DIR) RELEASE_BUILD=$(BUILD)
+
+SPARE_CONFIGS := dpd_chain_spare huila_dpd_spare dpd_chain_metal huila_dpd_metal
+
+.PHONY: route-spare trial-spare eco-metal signoff-spare handoff-spare check-own-spare table-spare
+route-spare:
+	$(SPARE_MAKE) route-dpd_chain route-huila_dpd
+trial-spare:
+	$(SPARE_MAKE) trial
+eco-metal:
+	$(SPARE_MAKE) metal
+signoff-spare: route-dpd_chain route-huila_dpd
+	$(SPARE_MAKE) signoff-variant
+handoff-spare:
+	$(SPARE_MAKE) handoff-levels handoff-metal
+check-own-spare: route-dpd_chain route-huila_dpd
+	$(SPARE_MAKE) check-own check-own-metal
+table-spare:
+	$(SPARE_MAKE) spare-table
+
+# the trial of the spared base: the metal change on a copy of the routed
+# partition, whose cells on paths under 10 ps of slack are then listed for
+# the base's final stage. Rerun until it lists no new cell.
+.PHONY: trial
+trial: $(BUILD)/dpd_chain/final.odb
+	@test -n "$(VARIANT)" || { echo "trial needs VARIANT"; exit 1; }
+	@echo "dpd_chain: trial of the metal change"
+	@mkdir -p $(BUILD)/trial
+	@$(call PNR_ENV,dpd_chain,final) RESULTS=$(BUILD)/trial BASE=$(BUILD)/dpd_chain TRIAL=1 \
+		$(PNR) eco/metal.tcl > $(BUILD)/trial/trial.log 2>&1 || { grep -E 'Error|ERROR' $(BUILD)/trial/trial.log | tail -20; exit 1; }
+	@{ grep '^#' flow/dpd_chain_spare.swaps; { grep -v '^#' flow/dpd_chain_spare.swaps || true; cat $(BUILD)/trial/vt_swaps.tcl; } | sort -u; } > $(BUILD)/trial/swaps
+	@mv $(BUILD)/trial/swaps flow/dpd_chain_spare.swaps
+	@echo "threshold swaps listed: $$(grep -vc '^#' flow/dpd_chain_spare.swaps || true)"
+
+# the metal revision of the partition, from the routed spared base
+$(METAL)/dpd_chain/metal.sum: $(BUILD)/dpd_chain/final.odb eco/metal.tcl flow/common.tcl flow/dpd_chain.tcl $(GRADE_SETTINGS_dpd_chain) \
+		$(FUNC_SDC_dpd_chain) $(CONSTRAINTS_dpd_chain) $(LIBS_dpd_chain) $(LEFS_dpd_chain) $(FAST_LIBS_dpd_chain) FORCE
+	$(call stamp,metal $(THREADS))
+
+$(METAL)/dpd_chain/final.odb: $(METAL)/dpd_chain/metal.sum
+	@echo "dpd_chain: metal-only saturating accumulate"
+	@$(call PNR_ENV,dpd_chain,final) RESULTS=$(@D) BASE=$(BUILD)/dpd_chain STEP=map \
+		$(PNR) eco/metal.tcl > $(@D)/map.log 2>&1 || { grep -E 'Error|ERROR' $(@D)/map.log | tail -20; exit 1; }
+	@$(call PNR_ENV,dpd_chain,final) RESULTS=$(@D) BASE=$(BUILD)/dpd_chain STEP=finish \
+		$(PNR) eco/metal.tcl > $(@D)/finish.log 2>&1 || { grep -E 'Error|ERROR' $(@D)/finish.log | tail -20; exit 1; }
+	@cat $(@D)/final.rpt
+
+$(METAL)/dpd_chain/final.gds: $(METAL)/dpd_chain/final.odb
+	@echo "dpd_chain: stream of the metal revision"
+	$(call stream_def,$(METAL)/dpd_chain,dpd_chain,$(LEFS_dpd_chain),)
+
+$(METAL)/dpd_chain/abstract/dpd_chain.lib: $(METAL)/dpd_chain/final.odb flow/abstract.tcl
+	@echo "dpd_chain: abstract of the metal revision"
+	@mkdir -p $(@D)
+	@for corner in $(CORNERS); do \
+		case $$corner in SS) libs="$(VIEW_LIBS_dpd_chain_SS)";; TT) libs="$(VIEW_LIBS_dpd_chain_TT)";; FF) libs="$(VIEW_LIBS_dpd_chain_FF)";; esac; \
+		$(call PNR_ENV,dpd_chain) RESULTS=$(METAL)/dpd_chain SLOW_LIBS="$$libs" CORNER=$$corner \
+		$(PNR) flow/abstract.tcl > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; \
+	done
+	@cp $(@D)/dpd_chain_SS.lib $@
+
+# the top's metal stage: the spared top with the metal partition's views
+METAL_BLOCK_LEF := $(METAL)/dpd_chain/abstract/dpd_chain.lef
+$(METAL)/huila_dpd/final.odb: $(BUILD)/huila_dpd/final.odb $(METAL)/dpd_chain/abstract/dpd_chain.lib eco/top.tcl flow/common.tcl flow/huila_dpd.tcl \
+		$(GRADE_SETTINGS_huila_dpd) $(FUNC_SDC_huila_dpd) $(CONSTRAINTS_huila_dpd)
+	@echo "huila_dpd: metal stage with the metal partition"
+	@mkdir -p $(@D)
+	@$(call PNR_ENV,huila_dpd) RESULTS=$(@D) BASE=$(BUILD)/huila_dpd MACRO_LEFS="$(METAL_BLOCK_LEF)" \
+		SLOW_LIBS="$(call cell_libs,SS) $(METAL)/dpd_chain/abstract/dpd_chain_SS.lib" \
+		FAST_LIBS="$(call cell_libs,FF) $(METAL)/dpd_chain/abstract/dpd_chain_FF.lib" \
+		$(PNR) eco/top.tcl > $(@D)/final.log 2>&1 || { grep -E 'Error|ERROR' $(@D)/final.log | tail -20; exit 1; }
+	@cat $(@D)/final.rpt
+
+$(METAL)/huila_dpd/final.gds: $(METAL)/huila_dpd/final.odb $(METAL)/dpd_chain/final.gds
+	@echo "huila_dpd: stream with the metal partition"
+	$(call stream_def,$(METAL)/huila_dpd,huila_dpd,$(METAL_BLOCK_LEF),$(METAL)/dpd_chain/final.gds)
+
+.PHONY: metal
+metal: $(METAL)/dpd_chain/final.gds $(METAL)/dpd_chain/abstract/dpd_chain.lib $(METAL)/huila_dpd/final.gds $(ECO)/dpd_chain/synth.v
+
+# sign-off of the spared base and the metal revision, then the own checks on both;
+# each partition is judged before the top that reads its GDS
+.PHONY: signoff-variant check-own-metal
+signoff-variant: route-dpd_chain route-huila_dpd metal
+	@test -n "$(VARIANT)" || { echo "signoff-variant needs VARIANT"; exit 1; }
+	@status=0; \
+	for config in $(SPARE_CONFIGS); do \
+		$(SIGNOFF) run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-own check-own-metal || status=1; \
+	exit $$status
+
+check-own-metal: metal
+	$(MAKE) --no-print-directory check-own LAYOUT=$(METAL) CHECKS_DIR=$(BUILD)/checks-metal \
+		IR_REPORT_dpd_chain=$(SIGNOFF_DIR)/dpd_chain_metal/report.json IR_REPORT_huila_dpd=$(SIGNOFF_DIR)/huila_dpd_metal/report.json
+
+# hand-off views of the metal revision: the partition's layout, netlist,
+# parasitics and views, and the top's GDS with it
+$(HANDOFF)/metal/SHA256SUMS: $(METAL)/dpd_chain/abstract/dpd_chain.lib $(METAL)/huila_dpd/final.gds
+	@echo "metal revision: hand-off views"
+	@rm -rf $(HANDOFF)/metal && mkdir -p $(HANDOFF)/metal
+	@cp $(METAL)/dpd_chain/final.gds $(HANDOFF)/metal/dpd_chain.gds
+	@cp $(METAL)/dpd_chain/final.v $(HANDOFF)/metal/dpd_chain.v
+	@cp $(METAL)/dpd_chain/final.def $(HANDOFF)/metal/dpd_chain.def
+	@cp $(METAL)/dpd_chain/abstract/dpd_chain.lef $(METAL)/dpd_chain/abstract/dpd_chain_*.lib $(HANDOFF)/metal/
+	@cp $(METAL)/huila_dpd/final.gds $(HANDOFF)/metal/huila_dpd.gds
+	@cd $(HANDOFF)/metal && sha256sum *.* > SHA256SUMS && ls
+
+.PHONY: handoff-metal
+handoff-metal: $(HANDOFF)/metal/SHA256SUMS
+
+# spare cells by kind and level for the specification, from the spared netlists
+.PHONY: spare-table
+spare-table:
+	@$(PYTHON) checks/spare_table.py $(foreach level,$(LEVELS),--netlist $(level)=$(BUILD)/$(level)/final.v) $(addprefix --lef ,$(CELL_LEFS))

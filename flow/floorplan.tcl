@@ -18,6 +18,11 @@ if {[info exists eco_kept_nets]} {
         if {![string match $eco_kept_nets [$net getName]]} {
             continue
         }
+        # a metal-only change finds every sum bit by its name, so repair may
+        # neither buffer the net nor merge it into a buffer's output
+        if {[info exists eco_kept_nets_fixed] && $eco_kept_nets_fixed} {
+            $net setDoNotTouch 1
+        }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {![$iterm isOutputSignal] || ![string match INV* [[$inst getMaster] getName]]} {

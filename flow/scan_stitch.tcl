@@ -55,9 +55,11 @@ proc output_net {inst} {
     return $net
 }
 
+# spare flops (spare*) stay off the chains: a spare keeps SE, SI and D tied
+# low until a metal change uses it, and stitched it would load its tied D in shift
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare* [$inst getName]]} {
         dict lappend flops [clock_of $inst] $inst
     }
 }
@@ -141,6 +143,11 @@ dict for {clock members} $flops {
     }
 }
 close $report
+
+# spare cells come after the chains, when the settings ask for them
+if {[info exists spare_module]} {
+    source flow/spares.tcl
+}
 
 check_endpoints
 check_supplies
