@@ -521,6 +521,7 @@ check-flat_timing-fails:
 FROZEN_BASE ?= $(BUILD)/huila_dpd/final.def
 FROZEN_BUILT := $(if $(VARIANT),$(METAL),$(BUILD)/eco)/huila_dpd/final.odb
 FROZEN_REVISION ?= $(FROZEN_BUILT:.odb=.def)
+FROZEN_CASE := moved_clock_buffer$(VARIANT:%=_%)
 
 .PHONY: check-frozen_layout check-frozen_layout-fails
 check-frozen_layout: $(FROZEN_BUILT)
@@ -528,12 +529,12 @@ check-frozen_layout: $(FROZEN_BUILT)
 
 # one clock buffer moved by a site must fail it
 check-frozen_layout-fails: $(FROZEN_BUILT)
-	@dir=$(CHECKS_DIR)/cases/moved_clock_buffer; mkdir -p $$dir; \
-	sed -f tests/cases/moved_clock_buffer.sed $(FROZEN_REVISION) > $$dir/final.def; \
+	@dir=$(CHECKS_DIR)/cases/$(FROZEN_CASE); mkdir -p $$dir; \
+	sed -f tests/cases/$(FROZEN_CASE).sed $(FROZEN_REVISION) > $$dir/final.def; \
 	cmp -s $(FROZEN_REVISION) $$dir/final.def && { echo "FAIL frozen_layout-fails: the case changed nothing"; exit 1; }; \
 	if $(MAKE) --no-print-directory check-frozen_layout FROZEN_REVISION=$$dir/final.def; then \
-		echo "FAIL frozen_layout-fails: moved_clock_buffer passed"; exit 1; fi; \
-	echo "PASS frozen_layout-fails: moved_clock_buffer rejected"
+		echo "FAIL frozen_layout-fails: $(FROZEN_CASE) passed"; exit 1; fi; \
+	echo "PASS frozen_layout-fails: $(FROZEN_CASE) rejected"
 
 # cells by unit and the constant and equal registers of both synthesized netlists
 AUDIT_NETLIST_dpd_chain ?= $(BUILD)/dpd_chain/synth.v
@@ -752,8 +753,10 @@ WORST_SLOW_dpd_chain := $(call cell_libs,SS) $(SRAM_LIBS)
 WORST_FAST_dpd_chain := $(call cell_libs,FF) $(SRAM_LIBS)
 WORST_SLOW_huila_dpd := $(call cell_libs,SS) $(BUILD)/dpd_chain/abstract/dpd_chain_SS.lib
 WORST_FAST_huila_dpd := $(call cell_libs,FF) $(BUILD)/dpd_chain/abstract/dpd_chain_FF.lib
+WORST_SLOW_huila_dpd_metal := $(call cell_libs,SS) $(METAL)/dpd_chain/abstract/dpd_chain_SS.lib
+WORST_FAST_huila_dpd_metal := $(call cell_libs,FF) $(METAL)/dpd_chain/abstract/dpd_chain_FF.lib
 worst_paths = $(PYTHON) checks/worst_paths.py --sta "$(STA) -no_init -exit -threads 2" --layout $(1) \
-	--netlist $(2) --spef $(3) --top $(4) --slow-libs "$(WORST_SLOW_$(4))" --fast-libs "$(WORST_FAST_$(4))" \
+	--netlist $(2) --spef $(3) --top $(4) --slow-libs "$(WORST_SLOW_$(or $(6),$(4)))" --fast-libs "$(WORST_FAST_$(or $(6),$(4)))" \
 	--func-sdc $(FUNC_SDC_$(4)) --shift-sdc constraints/$(4).shift.sdc \
 	--signoff $(SIGNOFF_DIR)/$(1)/report.json --work $(5)
 
@@ -761,8 +764,10 @@ worst_paths = $(PYTHON) checks/worst_paths.py --sta "$(STA) -no_init -exit -thre
 worst-paths:
 	@status=0; \
 	$(call worst_paths,$(CONFIG_dpd_chain),$(BUILD)/dpd_chain/final.v,$(CHECKS_DIR)/parasitics/dpd_chain.spef,dpd_chain,$(WORST_DIR)/dpd_chain) || status=1; \
-	$(if $(GRADE),,$(call worst_paths,dpd_chain_eco,$(ECO)/dpd_chain/final.v,$(CHECKS_DIR)/parasitics/eco_dpd_chain.spef,dpd_chain,$(WORST_DIR)/dpd_chain_eco) || status=1;) \
+	$(if $(GRADE)$(VARIANT),,$(call worst_paths,dpd_chain_eco,$(ECO)/dpd_chain/final.v,$(CHECKS_DIR)/parasitics/eco_dpd_chain.spef,dpd_chain,$(WORST_DIR)/dpd_chain_eco) || status=1;) \
 	$(call worst_paths,$(CONFIG_huila_dpd),$(BUILD)/huila_dpd/final.v,$(CHECKS_DIR)/parasitics/huila_dpd.spef,huila_dpd,$(WORST_DIR)/huila_dpd) || status=1; \
+	$(if $(VARIANT),$(call worst_paths,dpd_chain_metal,$(METAL)/dpd_chain/final.v,$(BUILD)/checks-metal/parasitics/dpd_chain.spef,dpd_chain,$(WORST_DIR)/dpd_chain_metal) || status=1;) \
+	$(if $(VARIANT),$(call worst_paths,huila_dpd_metal,$(METAL)/huila_dpd/final.v,$(BUILD)/checks-metal/parasitics/huila_dpd.spef,huila_dpd,$(WORST_DIR)/huila_dpd_metal,huila_dpd_metal) || status=1;) \
 	exit $$status
 
 # a path report cut off inside a path, and a layout without its parasitics, must fail it
@@ -835,7 +840,7 @@ SPARE_MAKE = $(MAKE) --no-print-directory VARIANT=spare BUILD=$(BUILD)/spare SIG
 
 SPARE_CONFIGS := dpd_chain_spare huila_dpd_spare dpd_chain_metal huila_dpd_metal
 
-.PHONY: route-spare trial-spare eco-metal signoff-spare handoff-spare check-own-spare table-spare
+.PHONY: route-spare trial-spare eco-metal signoff-spare handoff-spare check-own-spare table-spare worst-paths-spare
 route-spare:
 	$(SPARE_MAKE) route-dpd_chain route-huila_dpd
 trial-spare:
@@ -850,6 +855,8 @@ check-own-spare: route-dpd_chain route-huila_dpd
 	$(SPARE_MAKE) check-own check-own-metal
 table-spare:
 	$(SPARE_MAKE) spare-table
+worst-paths-spare:
+	$(SPARE_MAKE) worst-paths
 
 # the trial of the spared base: the metal change on a copy of the routed
 # partition, whose cells on paths under 10 ps of slack are then listed for

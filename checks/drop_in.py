@@ -42,7 +42,8 @@ def read_layout(path):
         fields = entry.split()
         if fields[0] != "-" or len(fields) < 3:
             fail(f"unparsed component in {path}: {entry[:80]}")
-        if "+ FIXED" in entry and not fields[2].startswith(("TAPCELL", "FILLER", "DECAP")):
+        # fixed standard cells (taps, fill, spare cells) are not blocks
+        if "+ FIXED" in entry and "_ASAP7_75t_" not in fields[2]:
             place = re.search(r"\+ FIXED \( -?\d+ -?\d+ \) \w+", entry)
             macros[fields[1]] = (fields[2], place.group(0))
     return units.group(1), die.group(1), pins, macros
