@@ -285,7 +285,7 @@ $(foreach level,$(LEVELS),bench-$(level)): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-bench/$*
 
 # what CI runs on every landing: each step in turn, then a count
-CI_STEPS := tools-check bench-dpd_chain bench-huila_dpd check-flow check-own-fast
+CI_STEPS := tools-check bench-dpd_chain bench-huila_dpd check-flow check-flow-spare check-own-fast
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -855,6 +855,12 @@ check-own-spare: route-dpd_chain route-huila_dpd
 	$(SPARE_MAKE) check-own check-own-metal
 table-spare:
 	$(SPARE_MAKE) spare-table
+
+# what each landing runs on the spared partition: placement with its spares,
+# the floorplan and scan check, and the loose-flop case that must fail it
+.PHONY: check-flow-spare
+check-flow-spare:
+	$(SPARE_MAKE) place-dpd_chain check-floorplan-dpd_chain check-floorplan-spare-fails
 worst-paths-spare:
 	$(SPARE_MAKE) worst-paths
 
@@ -934,16 +940,48 @@ check-own-metal: metal
 	$(MAKE) --no-print-directory check-own LAYOUT=$(METAL) CHECKS_DIR=$(BUILD)/checks-metal \
 		IR_REPORT_dpd_chain=$(SIGNOFF_DIR)/dpd_chain_metal/report.json IR_REPORT_huila_dpd=$(SIGNOFF_DIR)/huila_dpd_metal/report.json
 
-# hand-off views of the metal revision: the partition's layout, netlist,
-# parasitics and views, and the top's GDS with it
-$(HANDOFF)/metal/SHA256SUMS: $(METAL)/dpd_chain/abstract/dpd_chain.lib $(METAL)/huila_dpd/final.gds
+# the metal revision: the changed partition's layout, netlist, parasitics and
+# views, and the top's with it
+$(CHECKS_DIR)/parasitics/metal_dpd_chain.spef: $(METAL)/dpd_chain/final.gds checks/extract.tcl
+	@mkdir -p $(@D)
+	@LEFS="$(LEFS_dpd_chain)" DEF=$(METAL)/dpd_chain/final.def SPEF=$@ timeout 1200 $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) checks/extract.tcl > $(@D)/metal_dpd_chain.log 2>&1 \
+		|| { rm -f $@; echo "FAIL parasitics_metal_dpd_chain: extraction failed, see $(@D)/metal_dpd_chain.log"; exit 1; }
+
+$(CHECKS_DIR)/parasitics/metal_huila_dpd.spef: $(METAL)/huila_dpd/final.odb checks/extract.tcl
+	@mkdir -p $(@D)
+	@LEFS="$(METAL_BLOCK_LEF)" DEF=$(METAL)/huila_dpd/final.def SPEF=$@ timeout 1200 $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) checks/extract.tcl > $(@D)/metal_huila_dpd.log 2>&1 \
+		|| { rm -f $@; echo "FAIL parasitics_metal_huila_dpd: extraction failed, see $(@D)/metal_huila_dpd.log"; exit 1; }
+
+# both levels of the metal revision: the partition's views, and the top's from
+# its metal stage's database with the metal partition's views inside
+METAL_VIEW_LIBS_SS := $(call cell_libs,SS) $(METAL)/dpd_chain/abstract/dpd_chain_SS.lib
+METAL_VIEW_LIBS_TT := $(call cell_libs,TT) $(METAL)/dpd_chain/abstract/dpd_chain_TT.lib
+METAL_VIEW_LIBS_FF := $(call cell_libs,FF) $(METAL)/dpd_chain/abstract/dpd_chain_FF.lib
+$(HANDOFF)/metal/SHA256SUMS: $(METAL)/dpd_chain/abstract/dpd_chain.lib $(METAL)/huila_dpd/final.gds flow/handoff.tcl \
+		$(CHECKS_DIR)/parasitics/metal_dpd_chain.spef $(CHECKS_DIR)/parasitics/metal_huila_dpd.spef
 	@echo "metal revision: hand-off views"
-	@rm -rf $(HANDOFF)/metal && mkdir -p $(HANDOFF)/metal
+	@rm -rf $(HANDOFF)/metal && mkdir -p $(HANDOFF)/metal/logs
+	@for mode in func shift; do \
+		$(call PNR_ENV,dpd_chain) RESULTS=$(METAL)/dpd_chain SDC=constraints/dpd_chain.$$mode.sdc CORNER=SS MODE=$$mode VIEWS=$(HANDOFF)/metal \
+		$(PNR) flow/handoff.tcl > $(HANDOFF)/metal/logs/dpd_chain_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/metal/logs/dpd_chain_$$mode.log; exit 1; }; \
+	done
+	@for corner in $(CORNERS); do \
+		case $$corner in SS) libs="$(METAL_VIEW_LIBS_SS)";; TT) libs="$(METAL_VIEW_LIBS_TT)";; FF) libs="$(METAL_VIEW_LIBS_FF)";; esac; \
+		$(call PNR_ENV,huila_dpd) RESULTS=$(METAL)/huila_dpd MACRO_LEFS="$(METAL_BLOCK_LEF)" SLOW_LIBS="$$libs" CORNER=$$corner VIEWS=$(HANDOFF)/metal \
+		$(PNR) flow/handoff.tcl > $(HANDOFF)/metal/logs/huila_dpd_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/metal/logs/huila_dpd_$$corner.log; exit 1; }; \
+	done
+	@for mode in func shift; do \
+		$(call PNR_ENV,huila_dpd) RESULTS=$(METAL)/huila_dpd MACRO_LEFS="$(METAL_BLOCK_LEF)" SLOW_LIBS="$(METAL_VIEW_LIBS_SS)" \
+		SDC=constraints/huila_dpd.$$mode.sdc CORNER=SS MODE=$$mode VIEWS=$(HANDOFF)/metal \
+		$(PNR) flow/handoff.tcl > $(HANDOFF)/metal/logs/huila_dpd_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/metal/logs/huila_dpd_$$mode.log; exit 1; }; \
+	done
 	@cp $(METAL)/dpd_chain/final.gds $(HANDOFF)/metal/dpd_chain.gds
 	@cp $(METAL)/dpd_chain/final.v $(HANDOFF)/metal/dpd_chain.v
-	@cp $(METAL)/dpd_chain/final.def $(HANDOFF)/metal/dpd_chain.def
+	@cp $(CHECKS_DIR)/parasitics/metal_dpd_chain.spef $(HANDOFF)/metal/dpd_chain.spef
 	@cp $(METAL)/dpd_chain/abstract/dpd_chain.lef $(METAL)/dpd_chain/abstract/dpd_chain_*.lib $(HANDOFF)/metal/
 	@cp $(METAL)/huila_dpd/final.gds $(HANDOFF)/metal/huila_dpd.gds
+	@cp $(METAL)/huila_dpd/final.v $(HANDOFF)/metal/huila_dpd.v
+	@cp $(CHECKS_DIR)/parasitics/metal_huila_dpd.spef $(HANDOFF)/metal/huila_dpd.spef
 	@cd $(HANDOFF)/metal && sha256sum *.* > SHA256SUMS && ls
 
 .PHONY: handoff-metal

@@ -59,9 +59,12 @@ Checks
        partitions and utilization
      - ``checks/floorplan_check.tcl`` on the latest DEF of each level. Only a
        gap between the rows that holds the spine's cells may exceed the
-       channel limit.
+       channel limit. Spare flops (``spare*``) are counted apart from scan
+       flops on no chain, and utilization is also given without spares.
      - channels 12 um, partition utilization 52% within 2 points
-     - ``wide_channel.tcl`` (``u_chain1`` moved 4 um east)
+     - ``wide_channel.tcl`` (``u_chain1`` moved 4 um east); on the spared
+       partition, ``loose_flop.tcl`` (a functional scan flop beside a spare
+       flop, on no chain; ``check-floorplan-spare-fails``)
    * - ``check-idle_power``
      - standard-cell power with every chain in the receive slot and the bus
        quiet, against full load
@@ -92,22 +95,24 @@ Checks
        (3.2% on VDD)
    * - ``check-frozen_layout``
      - the ECO revision's top keeps the base top's outline, pins, placement
-       and clock tree
+       and clock tree, and the metal revision's top the spared top's
      - ``checks/frozen_layout.py`` compares the two DEFs: the die area, every
        pin, every component's master, status, place and orientation, and the
        wiring of every clock net. It stands in for sign-off's frozen check of
        ``huila_dpd_eco``, which stops because the two files are equal.
      - no difference
      - ``moved_clock_buffer.sed`` (one clock buffer of the top moved by one
-       site)
+       site), ``moved_clock_buffer_spare.sed`` for the spared top
    * - ``check-drop_in``
      - a speed grade keeps release 1.0's outlines, pins, supply pins and fixed
        blocks, so that it drops into the same chip floorplan
      - ``checks/drop_in.py`` compares each level's DEF with release 1.0's:
        the database units, the die area, every pin's direction, use, layers,
        shapes and place (the net behind a pin aside), and the master, place
-       and orientation of every fixed macro and partition. It runs in place
-       of ``frozen_layout`` in ``make check-own-1125``.
+       and orientation of every fixed macro and partition (fixed standard
+       cells, such as spares, aside). It runs in place of ``frozen_layout``
+       in ``make check-own-1125`` and beside it on the spared base and the
+       metal revision.
      - no difference
      - ``moved_pin.sed`` (one partition pin moved along its edge)
 

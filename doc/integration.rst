@@ -556,3 +556,56 @@ release 1.0. A longer loop needs a deeper history buffer in the RTL.
 The limits in section "What was not checked" apply to the grade alike. The
 worst paths of the grade's layouts are listed in run w02
 (``runs/worst_paths_1125.rst``), those of release 1.0 in run w01.
+
+Spare cells and the metal revision (release 1.2)
+------------------------------------------------
+
+Release 1.2 is release 1.0's design with spare cells at both levels. Its
+spared base (``dpd_chain_spare``, ``huila_dpd_spare``) and its metal revision
+(``dpd_chain_metal``, ``huila_dpd_metal``, the saturating accumulate) share
+every base layer, so the base layers can be released from the spared base
+and the choice between wrapping and saturating tables made later, by a new
+set of metal and via masks. The spared base has release 1.0's function, and
+the metal revision the saturating revision's. Both keep release 1.0's
+outlines, pins, supply pins, layers and micro-bumps, and drop into the same
+chip floorplan.
+
+``make route-spare`` builds the spared base into ``build/spare``,
+``make eco-metal`` the metal revision into ``build/spare/metal``,
+``make signoff-spare`` signs off all four configurations and runs the own
+checks on both, and ``make handoff-spare`` writes the spared base's views in
+``build/spare/handoff/dpd_chain`` and ``build/spare/handoff/huila_dpd`` and
+the metal revision's in ``build/spare/handoff/metal``, as the base and ECO
+revisions' views of release 1.0 are written.
+
+Spares are instances named ``spare*``. Each partition holds 32 modules of
+15 kinds, one flavour to a module, about 24 um apart, so that no point of its
+rows lies more than 17.1 um from a module, and a group of 38 cells beside
+each of its eight accumulate sums. The top holds 33 modules in the spine and
+channels, 66 um apart. The specification (section "Spare cells and the
+metal-only revision") lists the kinds and counts. Every spare input is tied
+low through a TIELOx1 of its own module or group, and every output is left
+open. Spare flops hang on the clock tree of the nearest functional flops
+(``dpd_clk`` in the partition, ``dpd_clk`` or ``hclk`` in the top) and are
+not on any scan chain.
+
+A later metal-only change uses spares as ``eco/metal.tcl`` does for the
+saturation: for each new gate it takes the nearest free spare of the same
+kind and flavour, disconnects the inputs that it needs from their tie net,
+connects them and the output, destroys the wires of every net whose pins
+changed and routes only those nets again. Hold is mended with free spare
+buffers in front of the failing endpoints. No cell may be added, removed,
+moved, resized or swapped, which sign-off's frozen check of the partition
+judges on the base layers, fill included. The stage clears the dont-touch
+mark that the base sets on spares, tie nets and the sum nets before it
+changes a connection. A spare flop is used by connecting its D and QN and,
+if the change needs it, moving its CLK to another leaf net of the same
+clock; SI and SE stay tied, since spares are not on the chains.
+
+The spared base's views differ from release 1.0's as follows. The abstracts
+keep release 1.0's outlines and pins, the netlists carry the spare
+instances with their tie nets, and the timing views carry no spare arcs,
+since no spare output drives a port. The metal revision's partition views
+are written from its own database; the top's metal stage reads the spared
+top's DEF with the metal partition's views and writes a DEF equal to the
+spared top's, so the top's GDS differs only by the partition's.

@@ -828,3 +828,105 @@ Loop delay range. The history buffer is read at ``wp - D - 5``, which limits
 
 Only an RTL change, a deeper history buffer, restores the longer range at the
 grade.
+
+Spare cells and the metal-only revision
+---------------------------------------
+
+Release 1.2 carries spare cells at both levels, so that the saturating
+accumulate can be made from the base layers of the spared base by a change of
+metal and via layers only, and both revisions share those base layers. It is
+built from release 1.0's RTL, model and testbenches at 1.0625 GHz, keeps
+release 1.0's outlines, pins, supply pins and micro-bumps, and meets every
+target of release 1.0. The speed grade carries no spares.
+
+Spare modules are spread uniformly over each level's rows. A module is one
+cell of each of 15 kinds, all in one flavour, with its own tie cells:
+
+* INVx1, INVx3, BUFx2 and BUFx4f
+* NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1 and XNOR2x1
+* AO21x1, OA21x2, AO22x1 and AO222x2
+* one scan flop, SDFHx1
+
+Modules stand on a grid, 24 um apart in the partition and 66 um in the top,
+and take LVT and SLVT in a checkerboard, since a metal change cannot swap a
+threshold. No point of a partition's rows may lie more than 20 um from a
+module. Beside each of the partition's eight accumulate sums a group holds
+one and a half times what the saturation of that sum takes: two each of
+AND2x2, NAND2x1, NOR2x1 and OR2x2 in LVT, and two BUFx6f, 20 AO222x2 and two
+AO21x2 in SLVT. A group is placed at its sum's sign driver once global
+placement has put it.
+
+Every spare input is tied low through a tie cell of its own module or group,
+one TIELOx1 for each 24 inputs, so that freeing an input removes a wire and
+adds none. Outputs float. Spares are named ``spare*``, inserted after the
+scan chains are stitched and fixed before the clock tree, so that later
+stages move no spare. A spare flop is clocked by the clock net of the
+nearest functional flop and hangs on the tree in the base, so that using one
+changes no clock net. Its D, SI and SE are tied, and it stays off the scan
+chains: stitched, a spare would hold SE low and load its tied D in shift.
+
+.. list-table:: Spare cells by kind (make table-spare, on n01 and n02)
+   :header-rows: 1
+
+   * - kind
+     - partition, LVT and SLVT
+     - top, LVT and SLVT
+   * - INVx1, INVx3, BUFx2, BUFx4f, AO21x1, OA21x2, AO22x1, XOR2x1, XNOR2x1
+       and SDFHx1, each
+     - 16 and 16
+     - 17 and 16
+   * - AND2x2, NAND2x1, NOR2x1 and OR2x2, each
+     - 32 and 16, 16 LVT of them in the groups
+     - 17 and 16
+   * - AO222x2
+     - 16 and 176, 160 SLVT of them in the groups
+     - 17 and 16
+   * - BUFx6f and AO21x2, each (groups)
+     - 0 and 16
+     - none
+   * - TIELOx1
+     - 80 and 32
+     - 34 and 32
+
+.. list-table:: Spare cells by level
+   :header-rows: 1
+
+   * - level
+     - spare cells
+     - area
+     - share of standard cells
+     - share of SLVT cells
+   * - ``dpd_chain``
+     - 848 (544 in 32 modules, 304 in 8 groups)
+     - 102.2 um2
+     - 2.1%
+     - 6.6%
+   * - ``huila_dpd``
+     - 561 (33 modules)
+     - 64.5 um2
+     - 1.8%
+     - 3.7%
+
+The spares raise the partition's utilization at the fixed outline from
+52.3% to 52.8%. They count in the SLVT share, which stays within 35%.
+
+Timing of the base. A metal change cannot resize, move or swap a cell, so
+the base must already be fast enough for the saturation through spares at
+their placed distance. Saturation makes every bit of a sum wait for the
+sum's sign, so the cells after the low bits, which settle long before it,
+become the loop's end. The flow's loop bound therefore starts at every
+register that starts the 14-bit adder, the correction registers
+(``u_adapt.g_tap[*].delta_f6``) as well as the read-ahead entries, with
+200 ps of slack held from the clock tree on, above release 1.0's 170 ps
+floor. The base is then judged by a trial: the saturation mapped onto the
+spares in a copy of the routed partition and timed at SS with sign-off's
+derates and no swap. Cells on the saturated paths with less than 10 ps of
+slack in the trial take the SLVT flavour in the base itself, in its final
+stage, and the trial is repeated until it passes.
+
+The metal-only change maps the 19 gates of each sum's saturation (see
+"Saturating accumulate") onto the nearest free spares of the same kind,
+frees their tie pins and connects them, and routes only the nets that it
+touched. Hold is repaired with spare buffers only. No cell is added,
+removed, moved, resized or swapped, so the base layers, fill included, stay
+as they are. The top's metal revision changes no top cell or wire.
