@@ -265,3 +265,60 @@ column names the runs that cover each item (``runs/grade_1125.rst``).
      - the limit is stated in the integration notes (Huila-DPD integration,
        section "Speed grade 1.125 GHz")
      - none, a documented limit
+
+Spare cells and the metal-only revision
+---------------------------------------
+
+The plan for release 1.2 was worked through against the requirements, the
+all-layer ECO runs e01 and e02, the flow's loop bound and the scan check.
+The last column names the runs that cover each item (``runs/spare_metal.rst``
+and ``runs/release_r04.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A loop reserve of 170 ps measured from the read-ahead registers passes,
+       yet the saturation through spares misses: the correction registers
+       also start the 14-bit adder, no bound covered them, and the cells
+       after the low sum bits are sized for bits that settle long before the
+       sign. A metal change cannot swap a threshold to recover it.
+     - blocks the release
+     - the flow's loop bound starts at the correction registers as well
+       (``flow/dpd_chain_spare.tcl``), and the base is judged by a trial of
+       the saturation mapped onto the spares in a copy of the routed base
+       (``make trial-spare``); cells under 10 ps in the trial take SLVT in
+       the base's final stage, and the trial repeats until it passes
+     - the trial on the spared base passed at once, +57.0 ps on the
+       saturated paths and no swap (v01); with release 1.0's bound the
+       trial gave -49.8 ps at 183.8 ps of loop slack, and +20.7 ps after its
+       426 swaps were applied to the base (x02, x03); the metal revision's
+       sign-off, setup +24.5 ps at the partition (s15) and +33.8 ps at the
+       top (s16)
+   * - M2
+     - Spare scan flops off the chains fail the scan check ("scan flops on no
+       chain"), and a spare stitched with SE tied low breaks its chain in
+       shift.
+     - blocks the release
+     - spares are inserted after the stitch, and the stitcher and the scan
+       check skip ``spare*`` with a written reason, counting spare flops
+       apart
+     - ``check-floorplan`` on n01 and n02 (32 and 33 spare flops off the
+       chains); ``check-floorplan-spare-fails`` rejects a non-spare flop left
+       off the chains (``tests/cases/loose_flop.tcl``); ``check-scan_shift``
+       on the spared layouts (2 and 18 chains)
+   * - M3
+     - The top's metal revision equals the spared top, so sign-off's frozen
+       check stops on its start, as for the all-layer ECO's top.
+     - cosmetic
+     - the tool row ``huila_dpd_metal:frozen`` in ``signoff/pending``, with
+       ``check-frozen_layout`` comparing the spared and metal tops
+     - s16, where the frozen check stopped on its start and every other
+       check passed; ``check-frozen_layout`` on m02 (817,342 components and
+       476 clock nets equal to the spared top's)

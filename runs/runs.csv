@@ -48,3 +48,15 @@ s12,huila_dpd,signoff,-,-,-,-,-,-,levels power and ir (--only) of huila_dpd_1125
 w02,all,timing,20.1,0.0,16.1,-,-,-,worst paths of the grade's g04 layouts (dpd_chain_1125 s11 and huila_dpd_1125 s10) by make GRADE=1125 BUILD=build/1125 worst-paths: every worst slack within 4.2 ps of sign-off (worst_paths_1125)
 f01,huila_dpd,signoff,-,-,-,-,-,-,sign-off's frozen check of huila_dpd_eco (--only frozen) tried again with version 1.6d on the rebuilt ECO top: it still stops with 'frozen.start is the final layout itself'; the tool row stays
 r03,all,signoff,20.1,0.0,16.1,-,0,-,release run of 1.1 (0fee88a) from a clean checkout: grade DEFs equal to g04 and release 1.0's four equal to a clean build of b3d4fec; make signoff-1125 --release SIGNOFF PASS for dpd_chain_1125 and huila_dpd_1125 with every own check (99 min); make signoff --release as r02 (133 min); views written (release_r03)
+x01,all,final,-10.3,-29.3,17.3,-,0,-,first spared build: the partition's trial stopped because repair merged sum net g_tap[0].u_table.sum_lo[10] into a buffer output; the top with 70 modules (1190 spares) missed on the router streams' sums (spare_metal)
+n01,dpd_chain,final,21.2,0.0,18.7,-,0,52.8% of core,spared partition: 848 spares (32 modules and 8 sum groups) fixed after the stitch; sum nets dont-touch; loop bound from read-ahead and correction registers; loop slack 218.0 ps (spare_metal)
+n02,huila_dpd,final,22.8,0.0,12.5,-,0,85.4% of core,spared top: 561 spares in 33 modules 66 um apart; setup margin 30 ps at placement and 20 ps after the tree; n01 inside (spare_metal)
+v01,dpd_chain,trial,20.8,0.0,18.7,-,0,-,trial of n01 (make trial-spare): saturation on 152 spares routed on 332 nets; saturated paths +57.0 ps; no cell under 10 ps and no swap (spare_metal)
+x02,dpd_chain,trial,-49.8,-,18.8,-,0,-,n01 with release 1.0's loop bound from the read-ahead registers only (4 threads): loop slack 183.8 ps yet the trial's saturated paths -49.8 ps; 426 swaps in the trial copy give +10.1 ps (spare_metal)
+x03,dpd_chain,trial,10.1,0.0,18.8,-,0,-,x02 with its 426 swaps applied in the base's final stage: second trial +20.7 ps on the saturated paths and no further swap (spare_metal)
+m01,dpd_chain,final,20.8,0.0,18.7,-,0,52.8% of core,metal revision of n01 (make eco-metal): 152 spares used; 332 nets rerouted; no hold buffer; no cell added moved removed resized or swapped; saturated paths +57.0 ps (spare_metal)
+m02,huila_dpd,final,22.8,0.0,12.5,-,0,85.4% of core,metal stage of the top: n02's DEF with m01's views; DEF equal to n02's (spare_metal)
+s13,dpd_chain,signoff,24.9,0.0,18.2,-,0,5713.8 um2 cells,sign-off of n01 (dpd_chain_spare) with --record: SIGNOFF PASS with 28 checks; 53.9 mW; drop 0.54% VDD 0.51% VSS; port skew 7.9 ps
+s14,huila_dpd,signoff,33.8,0.0,6.4,-,0,4076.3 um2 cells,sign-off of n02 (huila_dpd_spare) with --record and s13 inside: SIGNOFF PASS with 29 checks; 447.9 mW; drop 1.39% VDD 1.52% VSS; port skew 33.8 ps
+s15,dpd_chain,signoff,24.5,0.0,17.9,-,0,5713.8 um2 cells,sign-off of m01 (dpd_chain_metal) with --record: SIGNOFF PASS with 29 checks; frozen keeps ports clock tree base layers pins and outline with no cell added removed moved or resized and 374 nets rerouted; equiv proves the patched RTL; 54.0 mW
+s16,huila_dpd,signoff,33.8,0.0,6.4,-,0,4076.3 um2 cells,sign-off of m02 (huila_dpd_metal) with --record and s15 inside: SIGNOFF OPEN with 29 checks passed and frozen open (tool row: its start equals the final layout); 448.7 mW; drop 1.40% VDD 1.53% VSS

@@ -53,6 +53,42 @@ dpd_chain_eco,setup_slack_ns,0.015219
 dpd_chain_eco,synth_cells,35544
 dpd_chain_eco,timed_endpoints,22715
 dpd_chain_eco,wire_length_um,264239
+dpd_chain_metal,bench_cycles,14979
+dpd_chain_metal,bench_feedback_latency_cycles,8
+dpd_chain_metal,bench_idle_clocked_cycles,0
+dpd_chain_metal,bench_idle_from_ns,421
+dpd_chain_metal,bench_idle_to_ns,6073
+dpd_chain_metal,bench_throughput_pct,100
+dpd_chain_metal,cell_area_um2,5713.77
+dpd_chain_metal,core_area_um2,19488.1
+dpd_chain_metal,die_area_um2,20096.3
+dpd_chain_metal,excepted_endpoints,0
+dpd_chain_metal,exceptions,1
+dpd_chain_metal,hold_slack_ns,0.017947
+dpd_chain_metal,period_ns,0.941176
+dpd_chain_metal,power_mw,54.0246
+dpd_chain_metal,setup_slack_ns,0.024519
+dpd_chain_metal,synth_cells,35544
+dpd_chain_metal,timed_endpoints,22715
+dpd_chain_metal,wire_length_um,258855
+dpd_chain_spare,bench_cycles,14979
+dpd_chain_spare,bench_feedback_latency_cycles,8
+dpd_chain_spare,bench_idle_clocked_cycles,0
+dpd_chain_spare,bench_idle_from_ns,421
+dpd_chain_spare,bench_idle_to_ns,6073
+dpd_chain_spare,bench_throughput_pct,100
+dpd_chain_spare,cell_area_um2,5713.77
+dpd_chain_spare,core_area_um2,19488.1
+dpd_chain_spare,die_area_um2,20096.3
+dpd_chain_spare,excepted_endpoints,0
+dpd_chain_spare,exceptions,1
+dpd_chain_spare,hold_slack_ns,0.018159
+dpd_chain_spare,period_ns,0.941176
+dpd_chain_spare,power_mw,53.931
+dpd_chain_spare,setup_slack_ns,0.024911
+dpd_chain_spare,synth_cells,35621
+dpd_chain_spare,timed_endpoints,22715
+dpd_chain_spare,wire_length_um,257425
 huila_dpd,bench_cycles,11275
 huila_dpd,bench_idle_from_ns,343
 huila_dpd,bench_idle_to_ns,3169
@@ -116,3 +152,45 @@ huila_dpd_eco,setup_slack_ns,0.033042
 huila_dpd_eco,synth_cells,19399
 huila_dpd_eco,timed_endpoints,18955
 huila_dpd_eco,wire_length_um,420908
+huila_dpd_metal,bench_cycles,11275
+huila_dpd_metal,bench_idle_from_ns,343
+huila_dpd_metal,bench_idle_to_ns,3169
+huila_dpd_metal,bench_latency_cycles,11
+huila_dpd_metal,bench_latency_spread_cycles,0
+huila_dpd_metal,bench_throughput_pct,100
+huila_dpd_metal,bench_workload_from_ns,916
+huila_dpd_metal,bench_workload_to_ns,7886
+huila_dpd_metal,cell_area_um2,4076.26
+huila_dpd_metal,core_area_um2,193357
+huila_dpd_metal,die_area_um2,195377
+huila_dpd_metal,excepted_endpoints,590
+huila_dpd_metal,exceptions,7
+huila_dpd_metal,hold_slack_ns,0.006416
+huila_dpd_metal,max_delays_ns,10.9412
+huila_dpd_metal,period_ns,0.941176
+huila_dpd_metal,power_mw,448.677
+huila_dpd_metal,setup_slack_ns,0.03375
+huila_dpd_metal,synth_cells,19482
+huila_dpd_metal,timed_endpoints,18955
+huila_dpd_metal,wire_length_um,428337
+huila_dpd_spare,bench_cycles,11275
+huila_dpd_spare,bench_idle_from_ns,343
+huila_dpd_spare,bench_idle_to_ns,3169
+huila_dpd_spare,bench_latency_cycles,11
+huila_dpd_spare,bench_latency_spread_cycles,0
+huila_dpd_spare,bench_throughput_pct,100
+huila_dpd_spare,bench_workload_from_ns,916
+huila_dpd_spare,bench_workload_to_ns,7886
+huila_dpd_spare,cell_area_um2,4076.26
+huila_dpd_spare,core_area_um2,193357
+huila_dpd_spare,die_area_um2,195377
+huila_dpd_spare,excepted_endpoints,590
+huila_dpd_spare,exceptions,7
+huila_dpd_spare,hold_slack_ns,0.006416
+huila_dpd_spare,max_delays_ns,10.9412
+huila_dpd_spare,period_ns,0.941176
+huila_dpd_spare,power_mw,447.928
+huila_dpd_spare,setup_slack_ns,0.03375
+huila_dpd_spare,synth_cells,19482
+huila_dpd_spare,timed_endpoints,18955
+huila_dpd_spare,wire_length_um,428337
