@@ -1,17 +1,11 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 
-# The saturating accumulate made from the spared base by a change of metal and
-# vias only: each gate of the saturation (as in the all-layer ECO, see
-# eco/saturating_accumulate.tcl) is mapped onto the nearest free spare of its
-# kind, whose tied inputs are freed and connected. No cell is added, removed,
-# moved, resized or swapped, and only the nets whose pins changed are routed
-# again. Hold misses are mended with spare buffers only.
-#
-# With TRIAL=1 the same change is the timing trial of the base: after routing,
-# cells on setup paths under the swap margin take the SLVT flavour in this copy
-# until none is left, and the list of swaps is written for the base's final
-# stage (flow/dpd_chain_spare.swaps, by make trial-spare).
+# The saturation's gates, as in the all-layer change, are taken from the
+# nearest free spares, so that no cell is added, moved, resized or swapped and
+# only the touched nets are routed again. With TRIAL=1 the same change times
+# the base instead: cells on paths under the margin are swapped to SLVT in
+# this copy and listed for the base's final stage.
 
 set trial [expr {[info exists ::env(TRIAL)] && $::env(TRIAL) eq "1"}]
 set step [expr {[info exists ::env(STEP)] ? $::env(STEP) : "map"}]
@@ -32,7 +26,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $routing_layers -clock $routing_layers
 lassign [split $routing_layers -] bottom_layer top_layer
 
-# pins of every signal net, to find the wires that the change breaks
+# pins of every signal net
 proc net_pins {} {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -77,7 +71,7 @@ proc driver_location {net} {
     return [[$driver getInst] getLocation]
 }
 
-# free spares by master, each with its place
+# free spares by master
 set free [dict create]
 foreach inst [$block getInsts] {
     if {![string match spare* [$inst getName]] || [string match *_tie* [$inst getName]]} {
@@ -91,7 +85,7 @@ foreach inst [$block getInsts] {
 }
 puts "free spares: [join [lmap {master insts} $free {expr {"[llength $insts] $master"}}] {, }]"
 
-# the nearest free spare of a master to a point, taken from the free list
+# nearest free spare of a master
 proc take_spare {master x y} {
     set candidates [expr {[dict exists $::free $master] ? [dict get $::free $master] : {}}]
     if {![llength $candidates]} {
@@ -113,7 +107,7 @@ proc take_spare {master x y} {
 }
 set spare_distance 0
 
-# a spare's inputs leave their tie net and its output drives a net
+# connect a spare
 proc use_spare {inst pins} {
     $inst setDoNotTouch 0
     dict for {pin net} $pins {
@@ -147,7 +141,7 @@ proc split_loads {net name} {
     return $new
 }
 
-# the nets whose pins the change moves get their wires destroyed and routed again
+# route the touched nets again
 proc reroute {before} {
     set block [ord::get_db_block]
     set after [net_pins]
@@ -172,7 +166,7 @@ proc reroute {before} {
     }
 }
 
-# no cell may have been added, removed, moved, resized or swapped
+# no cell added, removed, moved or resized
 proc check_cells {} {
     set changed 0
     set insts [[ord::get_db_block] getInsts]
@@ -195,99 +189,98 @@ foreach inst [$block getInsts] {
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 if {$step eq "map"} {
-set before [net_pins]
-global_route -start_incremental
-
-# saturation of each 14-bit sum: the registered signs of entry and
-# correction (inverted, QN) and the sum's sign tell a positive overflow
-# (both signs 0, sum 1) from a negative one (both 1, sum 0)
-foreach tap {0 1} {
-    foreach port {lo hi} {
-        foreach part {0 1} {
-            set lane [expr {($port eq "lo" ? 0 : 2) + $part}]
-            set top [expr {14 * $part + 13}]
-            set prefix "g_tap\[$tap\].u_table"
-            set stem "eco_saturate_${tap}_${port}_${part}"
-            set entry_sign_n [register_output "$prefix.ahead_$port\[$top\]\$_DFF_P_"]
-            set delta_sign_n [register_output "u_adapt.g_tap\[$tap\].delta_f6\[$lane\]\[13\]\$_DFF_P_"]
-            set sum_sign [sum_net "$prefix.sum_$port\[$top\]"]
-            lassign [driver_location $sum_sign] x y
-
-            # overflow terms from the registered signs alone, ready long before the sum
-            set both_positive [odb::dbNet_create $block "${stem}_both_positive"]
-            set both_positive_n [odb::dbNet_create $block "${stem}_both_positive_n"]
-            set both_negative [odb::dbNet_create $block "${stem}_both_negative"]
-            set both_negative_n [odb::dbNet_create $block "${stem}_both_negative_n"]
-            use_spare [take_spare AND2x2_ASAP7_75t_L $x $y] [dict create A $entry_sign_n B $delta_sign_n Y $both_positive]
-            use_spare [take_spare NAND2x1_ASAP7_75t_L $x $y] [dict create A $entry_sign_n B $delta_sign_n Y $both_positive_n]
-            use_spare [take_spare NOR2x1_ASAP7_75t_L $x $y] [dict create A $entry_sign_n B $delta_sign_n Y $both_negative]
-            use_spare [take_spare OR2x2_ASAP7_75t_L $x $y] [dict create A $entry_sign_n B $delta_sign_n Y $both_negative_n]
-
-            # the sum's sign arrives last, so it passes one buffer and one gate
-            set saturated_sign [split_loads $sum_sign "${stem}_out$top"]
-            set sign [odb::dbNet_create $block "${stem}_sign_buffered"]
-            use_spare [take_spare BUFx6f_ASAP7_75t_SL $x $y] [dict create A $sum_sign Y $sign]
-
-            # bit = sum.!both_negative + sum.sign + sign.both_positive
-            for {set bit [expr {14 * $part}]} {$bit < $top} {incr bit} {
-                set sum [sum_net "$prefix.sum_$port\[$bit\]"]
-                lassign [driver_location $sum] bx by
-                set saturated [split_loads $sum "${stem}_out$bit"]
-                use_spare [take_spare AO222x2_ASAP7_75t_SL $bx $by] \
-                    [dict create A1 $sum A2 $both_negative_n B1 $sum B2 $sign C1 $sign C2 $both_positive Y $saturated]
-            }
-
-            # sign = both_negative + sign.!both_positive
-            use_spare [take_spare AO21x2_ASAP7_75t_SL $x $y] \
-                [dict create A1 $sign A2 $both_positive_n B $both_negative Y $saturated_sign]
-        }
-    }
-}
-puts [format "eco spares used %d, mean distance from the driver %.1f um" [llength $used] \
-    [expr {$spare_distance / double([llength $used]) / [$block getDbUnitsPerMicron]}]]
-reroute $before
-check_cells
-
-# the routed change goes out before extraction, which drops the router's patches
-if {!$trial} {
-    save_stage metal_route
-}
-extract_parasitics -for_timing
-if {!$trial} {
-    # endpoints that miss hold, for the finish to mend
-    set out [open $results/hold_ends.txt w]
-    foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-        puts $out [get_full_name [get_property $end endpoint]]
-    }
-    close $out
-    puts [format "setup_wns_ps %.1f, hold_wns_ps %.1f after the change" [worst_slack -max] [worst_slack -min]]
-    exit
-}
-} else {
-# the finish: hold misses mended with spare buffers only, the nearest free
-# BUFx2 going in front of each failing endpoint, then the stage's database
-set used {}
-set ends [split [string trim [read [set in [open $results/hold_ends.txt]]][close $in]] \n]
-set hold_buffers 0
-if {[llength $ends]} {
     set before [net_pins]
     global_route -start_incremental
-    foreach name $ends {
-        if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
-            error "unreadable endpoint $name"
+
+    # saturation of each 14-bit sum: the registered signs of entry and
+    # correction (inverted, QN) and the sum's sign tell a positive overflow
+    # (both signs 0, sum 1) from a negative one (both 1, sum 0)
+    foreach tap {0 1} {
+        foreach port {lo hi} {
+            foreach part {0 1} {
+                set lane [expr {($port eq "lo" ? 0 : 2) + $part}]
+                set top [expr {14 * $part + 13}]
+                set prefix "g_tap\[$tap\].u_table"
+                set stem "eco_saturate_${tap}_${port}_${part}"
+                set entry_sign_n [register_output "$prefix.ahead_$port\[$top\]\$_DFF_P_"]
+                set delta_sign_n [register_output "u_adapt.g_tap\[$tap\].delta_f6\[$lane\]\[13\]\$_DFF_P_"]
+                set sum_sign [sum_net "$prefix.sum_$port\[$top\]"]
+                lassign [driver_location $sum_sign] x y
+
+                # overflow terms from the registered signs
+                set both_positive [odb::dbNet_create $block "${stem}_both_positive"]
+                set both_positive_n [odb::dbNet_create $block "${stem}_both_positive_n"]
+                set both_negative [odb::dbNet_create $block "${stem}_both_negative"]
+                set both_negative_n [odb::dbNet_create $block "${stem}_both_negative_n"]
+                use_spare [take_spare AND2x2_ASAP7_75t_L $x $y] [dict create A $entry_sign_n B $delta_sign_n Y $both_positive]
+                use_spare [take_spare NAND2x1_ASAP7_75t_L $x $y] [dict create A $entry_sign_n B $delta_sign_n Y $both_positive_n]
+                use_spare [take_spare NOR2x1_ASAP7_75t_L $x $y] [dict create A $entry_sign_n B $delta_sign_n Y $both_negative]
+                use_spare [take_spare OR2x2_ASAP7_75t_L $x $y] [dict create A $entry_sign_n B $delta_sign_n Y $both_negative_n]
+
+                # the late sum sign, buffered once
+                set saturated_sign [split_loads $sum_sign "${stem}_out$top"]
+                set sign [odb::dbNet_create $block "${stem}_sign_buffered"]
+                use_spare [take_spare BUFx6f_ASAP7_75t_SL $x $y] [dict create A $sum_sign Y $sign]
+
+                # bit = sum.!both_negative + sum.sign + sign.both_positive
+                for {set bit [expr {14 * $part}]} {$bit < $top} {incr bit} {
+                    set sum [sum_net "$prefix.sum_$port\[$bit\]"]
+                    lassign [driver_location $sum] bx by
+                    set saturated [split_loads $sum "${stem}_out$bit"]
+                    use_spare [take_spare AO222x2_ASAP7_75t_SL $bx $by] \
+                        [dict create A1 $sum A2 $both_negative_n B1 $sum B2 $sign C1 $sign C2 $both_positive Y $saturated]
+                }
+
+                # sign = both_negative + sign.!both_positive
+                use_spare [take_spare AO21x2_ASAP7_75t_SL $x $y] \
+                    [dict create A1 $sign A2 $both_positive_n B $both_negative Y $saturated_sign]
+            }
         }
-        set inst [$block findInst $inst_name]
-        set iterm [$inst findITerm $pin_name]
-        set net [$iterm getNet]
-        lassign [$inst getLocation] x y
-        set buffer [take_spare BUFx2_ASAP7_75t_L $x $y]
-        set delayed [odb::dbNet_create $block "eco_hold_$hold_buffers"]
-        $iterm disconnect
-        $iterm connect $delayed
-        use_spare $buffer [dict create A $net Y $delayed]
-        incr hold_buffers
     }
+    puts [format "eco spares used %d, mean distance from the driver %.1f um" [llength $used] \
+        [expr {$spare_distance / double([llength $used]) / [$block getDbUnitsPerMicron]}]]
     reroute $before
+    check_cells
+
+    # the routed change goes out before extraction, which drops the router's patches
+    if {!$trial} {
+        save_stage metal_route
+    }
+    extract_parasitics -for_timing
+    if {!$trial} {
+        # hold misses for the finish
+        set out [open $results/hold_ends.txt w]
+        foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+            puts $out [get_full_name [get_property $end endpoint]]
+        }
+        close $out
+        puts [format "setup_wns_ps %.1f, hold_wns_ps %.1f after the change" [worst_slack -max] [worst_slack -min]]
+        exit
+    }
+} else {
+    # finish: a spare BUFx2 in front of each hold miss
+    set used {}
+    set ends [split [string trim [read [set in [open $results/hold_ends.txt]]][close $in]] \n]
+    set hold_buffers 0
+    if {[llength $ends]} {
+        set before [net_pins]
+        global_route -start_incremental
+        foreach name $ends {
+            if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+                error "unreadable endpoint $name"
+            }
+            set inst [$block findInst $inst_name]
+            set iterm [$inst findITerm $pin_name]
+            set net [$iterm getNet]
+            lassign [$inst getLocation] x y
+            set buffer [take_spare BUFx2_ASAP7_75t_L $x $y]
+            set delayed [odb::dbNet_create $block "eco_hold_$hold_buffers"]
+            $iterm disconnect
+            $iterm connect $delayed
+            use_spare $buffer [dict create A $net Y $delayed]
+            incr hold_buffers
+        }
+        reroute $before
 }
 puts "hold buffers from spares $hold_buffers"
 check_cells
@@ -301,7 +294,7 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "setup_wns_ps %.1f, hold_wns_ps %.1f on the extracted layout" $setup $hold]
 
-# the saturated paths alone: through the gates that drive the sums' loads
+# slack of the saturated paths
 proc saturation_slack {} {
     set through [get_nets eco_saturate_*_out*]
     set setup [get_property [lindex [find_timing_paths -path_delay max -through $through] 0] slack]
@@ -374,7 +367,7 @@ if {$trial} {
     exit
 }
 
-# the metal revision: a setup or hold miss stops the stage
+# a setup or hold miss stops the stage
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $results/final.timing
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $results/final.timing
 report_stage final

@@ -1,20 +1,7 @@
-# Spare cells, sourced at the end of the scan stitch when the settings name a
-# spare module. Modules of small gates, buffers, inverters and one scan flop
-# are sprinkled over the rows, and groups sized for the saturating accumulate
-# stand beside the drivers of named nets. Every input is tied low through tie
-# cells of the cell's own module, so that a later change of metal alone can
-# free it; outputs float. Spares are placed on free sites and fixed here, after
-# stitching and before the clock tree, so that detailed placement legalizes the
-# logic around them. Spare flops take the clock net of the nearest functional
-# flop, so that the tree reaches them, and stay outside the scan chains.
-#
-# Settings (flow/LEVEL_spare.tcl):
-#   spare_module     cell kinds of one module, without the flavour suffix
-#   spare_flavours   flavours that the modules take in turn, as a checkerboard
-#   spare_pitch      grid of module targets, um
-#   spare_reach      largest distance in um from a row point to a module, or 0
-#   spare_tie_fanout inputs that one tie cell holds at most
-#   spare_groups     list of {name net cells}, cells as {KIND FLAVOUR count ...}
+# Spares come after the stitch and are fixed where they land, so that
+# detailed placement legalizes the logic around them and a later change of
+# metal finds each one where it was. Every input is tied low through a tie
+# cell of the spare's own cluster, so freeing one is a change of metal only.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -28,7 +15,7 @@ proc spare_master {name} {
     return $master
 }
 
-# free sites: each row segment with the fixed instances and regions taken out
+# free sites per row segment
 set spare_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -71,7 +58,7 @@ foreach blockage [$block getBlockages] {
 }
 puts "spare placement: [llength $spare_rows] row segments, $fixed fixed instances kept clear"
 
-# the free site of a row nearest to x for a cell of this width, or {} if none
+# nearest free site in a row
 proc row_spot {row_index x width} {
     lassign [lindex $::spare_rows $row_index] rx0 ry0 rx1 ry1 origin pitch
     set taken [lsort -integer -index 0 [expr {[dict exists $::spare_taken $row_index] ? [dict get $::spare_taken $row_index] : {}}]]
@@ -79,7 +66,6 @@ proc row_spot {row_index x width} {
     set start $rx0
     foreach span [concat $taken [list [list $rx1 $rx1]]] {
         lassign $span t0 t1
-        # the gap from start to t0
         set first [expr {$origin + $pitch * int(ceil(double($start - $origin) / $pitch))}]
         set last [expr {$origin + $pitch * int(floor(double($t0 - $width - $origin) / $pitch))}]
         if {$last >= $first} {
@@ -95,7 +81,7 @@ proc row_spot {row_index x width} {
     return $best
 }
 
-# the free spot nearest to a point: {row_index x}
+# nearest free spot overall
 proc nearest_spot {x y width} {
     set best {}
     set best_cost 0
@@ -127,7 +113,7 @@ proc nearest_spot {x y width} {
     return $best
 }
 
-# clock net of the functional flop nearest to a point
+# clock of the nearest flop
 set spare_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare* [$inst getName]]} {
@@ -154,13 +140,13 @@ proc nearest_clock {x y} {
     return $best
 }
 
-# one cluster of spares around a point, inputs tied through its own tie cells
+# one cluster with its own ties
 set spare_count 0
 set spare_area 0.0
 set spare_centres {}
 proc place_cluster {stem x y cells flavour module} {
     set block [ord::get_db_block]
-    # one tie cell for each share of the cluster's inputs
+    # tie cells by input count
     set inputs 0
     foreach entry $cells {
         foreach mterm [[spare_master [lindex $entry 0]] getMTerms] {
@@ -193,7 +179,7 @@ proc place_cluster {stem x y cells flavour module} {
         incr ::spare_count
         set ::spare_area [expr {$::spare_area + $width * [$master getHeight] / double($::dbu) / $::dbu}]
     }
-    # tie nets: each tie cell takes its share of the inputs
+    # tie nets
     set tie_nets {}
     foreach inst [lrange $placed 0 [expr {$tie_count - 1}]] {
         set net [odb::dbNet_create $block "[$inst getName]_lo"]
@@ -231,7 +217,7 @@ proc place_cluster {stem x y cells flavour module} {
     }
 }
 
-# groups beside the named nets' drivers
+# groups beside the sum drivers
 foreach group $spare_groups {
     lassign $group name net_name counts
     set net [$block findNet $net_name]
@@ -253,7 +239,7 @@ foreach group $spare_groups {
 }
 set group_count $spare_count
 
-# modules on a grid, each at the free spot nearest to its grid point
+# modules on a grid
 set core [$block getCoreArea]
 set pitch [expr {round($spare_pitch * $dbu)}]
 set columns [expr {max(1, int(round(double([$core dx]) / $pitch)))}]
@@ -271,7 +257,7 @@ for {set line 0} {$line < $lines} {incr line} {
     for {set column 0} {$column < $columns} {incr column} {
         set x [expr {[$core xMin] + ($column + 0.5) * $step_x}]
         set y [expr {[$core yMin] + ($line + 0.5) * $step_y}]
-        # a grid point over a block takes the free spot nearest to it, once
+        # points over a block move to the nearest row, once
         lassign [nearest_spot $x $y 0] row_index at
         lassign [lindex $spare_rows $row_index] rx0 ry0 rx1 ry1
         set sx $at
@@ -289,7 +275,7 @@ for {set line 0} {$line < $lines} {incr line} {
     }
 }
 
-# the row point furthest from any module, sampled every two um along every row
+# furthest row point, sampled every 2 um
 proc furthest_point {} {
     set step [expr {2 * $::dbu}]
     set worst {0 0 0}
