@@ -61,3 +61,5 @@ s14,huila_dpd,signoff,33.8,0.0,6.4,-,0,4076.3 um2 cells,sign-off of n02 (huila_d
 s15,dpd_chain,signoff,24.5,0.0,17.9,-,0,5713.8 um2 cells,sign-off of m01 (dpd_chain_metal) with --record: SIGNOFF PASS with 29 checks; frozen keeps ports clock tree base layers pins and outline with no cell added removed moved or resized and 374 nets rerouted; equiv proves the patched RTL; 54.0 mW
 s16,huila_dpd,signoff,33.8,0.0,6.4,-,0,4076.3 um2 cells,sign-off of m02 (huila_dpd_metal) with --record and s15 inside: SIGNOFF OPEN with 29 checks passed and frozen open (tool row: its start equals the final layout); 448.7 mW; drop 1.40% VDD 1.53% VSS
 w03,all,timing,24.5,0.0,6.4,-,-,-,worst paths of release 1.2's four layouts (n01 n02 m01 m02 with sign-off s13 to s16) by make worst-paths-spare: every worst slack within 10 ps of sign-off (worst_paths_spare)
+x04,dpd_chain,final,20.8,0.0,18.7,-,0,-,the metal stage's finish on a scratch copy of m01's routed change with one endpoint listed as a hold miss: one spare BUFx2 connected; 3 nets rerouted without violation; no cell moved (spare_metal)
+f02,huila_dpd,signoff,-,-,-,-,-,-,sign-off's frozen check of huila_dpd_eco (--only frozen) tried again with version 1.6d: it still stops with 'frozen.start is the final layout itself'; the tool row stays

@@ -160,6 +160,15 @@ would take the nearest free spare BUFx2 in front of the failing endpoint;
 there were none. The stage checks that no cell was added, removed, moved,
 resized or swapped.
 
+Since no endpoint missed hold, the hold repair was exercised once in a
+scratch copy of m01's routed change (x04): with one endpoint listed
+(``u_clock_enable.drain[8]/SI``), the finish took the nearest free spare
+BUFx2, routed the 3 nets that it touched without a violation, and passed
+its own check that no cell moved, with setup +20.8 ps and hold +18.7 ps
+after extraction. After the metal change the partition keeps 584 free
+spares of its 736 logic spares, among them 72 AO222x2 in SLVT and all 32
+spare flops.
+
 The top's metal stage (m02) reads the spared top's DEF with the metal
 partition's views, as the release 1.0 ECO top does, and times it again.
 
