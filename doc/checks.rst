@@ -141,7 +141,11 @@ and the ECO revision from a clean checkout and ran ``check-own`` on those
 layouts (``build/dpd_chain/final.*``, ``build/huila_dpd/final.*`` and
 ``build/eco/huila_dpd/final.*``). The speed grade's own checks ran on its
 layouts in ``build/1125`` in the release run r03, with ``drop_in`` in place of
-``frozen_layout``, and all passed (``runs/release_r03.rst``).
+``frozen_layout``, and all passed (``runs/release_r03.rst``). Release 1.2's own checks run on the spared base and again on the metal
+revision (``make check-own-spare``), with ``drop_in`` beside
+``frozen_layout``, which compares the spared and metal tops. Their figures
+are in ``runs/spare_metal.rst``, and every check passed there and in the
+release run r04.
 
 .. list-table::
    :header-rows: 1

@@ -63,3 +63,4 @@ s16,huila_dpd,signoff,33.8,0.0,6.4,-,0,4076.3 um2 cells,sign-off of m02 (huila_d
 w03,all,timing,24.5,0.0,6.4,-,-,-,worst paths of release 1.2's four layouts (n01 n02 m01 m02 with sign-off s13 to s16) by make worst-paths-spare: every worst slack within 10 ps of sign-off (worst_paths_spare)
 x04,dpd_chain,final,20.8,0.0,18.7,-,0,-,the metal stage's finish on a scratch copy of m01's routed change with one endpoint listed as a hold miss: one spare BUFx2 connected; 3 nets rerouted without violation; no cell moved (spare_metal)
 f02,huila_dpd,signoff,-,-,-,-,-,-,sign-off's frozen check of huila_dpd_eco (--only frozen) tried again with version 1.6d: it still stops with 'frozen.start is the final layout itself'; the tool row stays
+r04,all,signoff,24.5,0.0,6.4,-,0,-,release run of 1.2 (61fd257) from a clean checkout: release 1.0's four DEFs and 1.1's two equal byte for byte to their releases' and 1.2's four equal to n01 n02 m01 m02; make signoff-spare --release: dpd_chain_spare huila_dpd_spare dpd_chain_metal PASS and huila_dpd_metal FAIL only on the frozen tool row; every own check passes on both revisions (171 min) (release_r04)
