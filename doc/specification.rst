@@ -152,6 +152,261 @@ The top gates each chain's sample and feedback spine registers with a gate of
 its own, enabled by that chain's ``clock_on`` port, so they advance in exactly
 the same cycles as the partition.
 
+Clock gating of release 1.3
+---------------------------
+
+Release 1.3 adds 56 clock gates below the root gate of ``dpd_chain``: 4 for
+the SRAMs of the set store and the capture, and 52 for register groups that
+hold in most cycles. Every gate is an instance of ``dpd_clock_gate`` (one
+``ICGx1_ASAP7_75t_R``). It takes the root gate's output ``gated_clk`` as its
+clock, so no path from ``dpd_clk`` passes more than two gates. The partition's
+ports do not change.
+
+Edge rule. A gate's enable is computed from registers only, and the gate
+latches it while the clock is low. The gated clock therefore has a rising edge
+at the end of cycle ``t`` exactly when, in cycle ``t``:
+
+* ``clock_on`` is 1 (the root gate passes the edge), and
+* the gate's enable in the table below is 1, or its test enable is 1.
+
+In the functional mode (``scan_en`` = 0) the number of edges that a gate
+passes equals the number of clocked cycles in which its enable is 1. Each
+enable is the whole load condition of its registers: the synchronous reset
+(``rst_q`` = 0), every clear and every write. The code of each register is
+unchanged, with its reset, clear and write priority and its hold, so the
+registers still load in exactly the cycles of release 1.0. An edge in which no
+term of the register's own code is true cannot occur. A register group on a
+gate therefore changes only at edges of its gate, and a bench that counts the
+edges of a gate and the loads that the tables below list must find them equal
+cycle for cycle.
+
+SRAM gates. The enable of each SRAM gate is the signal that drives that
+macro's chip enable, so a macro takes an edge in exactly the cycles in which
+it is accessed (read or written), and none otherwise. Outside an access a
+single-port macro of the kit keeps its outputs and contents with or without
+the edge, so the function is unchanged. The test enable of the SRAM gates is
+0: the macros are not scanned, and in shift mode they follow their functional
+enables. The history register file (``u_adapt.u_history``) is accessed in every
+clocked cycle and stays on ``gated_clk``.
+
+Register gates. Their test enable is ``scan_en``, so in shift mode every
+register gate passes every edge of the root gate and the scan chains shift
+as before. In the functional mode ``scan_en`` is 0.
+
+Reset. Every register gate's enable holds the term ``rst_q`` = 0, and the
+root gate is held on through the reset and 4 cycles after it, so every
+register that carries ``rst_n`` still sees each reset edge (review item R1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 6 32 8
+
+   * - gate (instance path in ``dpd_chain``)
+     - clocked registers or macro
+     - flops
+     - enable, in the cycle before the edge
+     - test enable
+   * - ``u_switch.u_bank0_gate``
+     - SRAM ``u_switch.u_bank0`` (set store, bank 0)
+     - 0
+     - bank 0 accessed: while ``busy``, an engine read of either bank or a
+       write-back write of bank 0; else a host set store access to bank 0
+     - 0
+   * - ``u_switch.u_bank1_gate``
+     - SRAM ``u_switch.u_bank1`` (set store, bank 1)
+     - 0
+     - bank 1 accessed: while ``busy``, an engine read of either bank or a
+       write-back write of bank 1; else a host set store access to bank 1
+     - 0
+   * - ``u_capture.u_memory0_gate``
+     - SRAM ``u_capture.u_memory0`` (pairs 0 to 255)
+     - 0
+     - memory 0 accessed: a capture is active and writes a pair below 256, or
+       no capture is active and the host reads a pair below 256
+     - 0
+   * - ``u_capture.u_memory1_gate``
+     - SRAM ``u_capture.u_memory1`` (pairs 256 to 511)
+     - 0
+     - memory 1 accessed: a capture is active and writes a pair from 256 on,
+       or no capture is active and the host reads a pair from 256 on
+     - 0
+   * - ``g_tap[k].u_table.g_entry[e].u_entry_gate``, ``k`` = 0, 1, ``e`` = 0
+       to 15 (32 gates)
+     - working-table entry ``e`` of tap ``k`` (register ``g_entry[e].entry``)
+     - 28 each, 896
+     - reset, or an adaptation write of entry ``e`` (as the lower entry
+       ``b = e`` of an update, or as the upper entry ``b + 1 = e``), or a
+       beam-switch load of the pair ``p = e >> 1``
+     - ``scan_en``
+   * - ``u_switch.u_sequence_gate``
+     - switch sequence: ``busy``, ``loading``, ``beat``, ``word``, ``count``
+     - 11
+     - reset, or ``switch_q`` is 1, or ``busy`` is 1
+     - ``scan_en``
+   * - ``u_switch.u_start_gate``
+     - switch request: ``new_direction``, ``write_back``
+     - 11
+     - a switch starts: ``switch_q`` is 1 and ``busy`` is 0
+     - ``scan_en``
+   * - ``u_switch.u_loaded_gate``
+     - loaded flag and current direction: ``loaded``, ``direction``
+     - 11
+     - reset, or the last load cycle of a switch (``L + 9``), or a host write
+       to set ``a`` or ``a + 1`` of the current direction that clears the
+       loaded flag
+     - ``scan_en``
+   * - ``u_switch.g_word[q].u_word_gate``, ``q`` = 0 to 3 (4 gates)
+     - bits ``28q + 27`` to ``28q`` of the registered bank words ``word_a_q``
+       and ``word_b_q``
+     - 56 each, 224
+     - the cycle after an engine read of the banks (``stage_enable``)
+     - ``scan_en``
+   * - ``u_switch.g_lane[n].u_lane_gate``, ``n`` = 0 to 7 (8 gates)
+     - lane ``n`` of the interpolation: ``offset_q``, ``error_q``
+     - 30 each, 240
+     - the cycle after an engine read of the banks (``stage_enable``)
+     - ``scan_en``
+   * - ``u_capture.u_state_gate``
+     - capture state: ``active``, ``done``, ``index``
+     - 11
+     - reset, or a start command, or a capture is active
+     - ``scan_en``
+   * - ``u_regs.u_control_gate``
+     - ``ADAPT_EN``, ``MU``, ``DELAY``
+     - 13
+     - reset, or a host write to ``CTRL`` (0x000) or ``DELAY`` (0x001) takes
+       effect
+     - ``scan_en``
+   * - ``u_regs.g_set_word[h].u_set_word_gate``, ``h`` = 0, 1 (2 gates)
+     - bits ``56h + 55`` to ``56h`` of the set word read for a host write
+       (``set_word``)
+     - 56 each, 112
+     - the step of a host set store write that registers the word read
+     - ``scan_en``
+   * - ``u_adapt.u_lfsr_gate``
+     - dither LFSR
+     - 31
+     - reset, or F5 holds a valid update
+     - ``scan_en``
+
+In all, 1,560 of the partition's 4,304 flip-flops are on the 52 register
+gates, 2,642 stay on ``gated_clk`` and 102 on the ungated ``dpd_clk``.
+
+Expected edges. With ``scan_en`` = 0, counting clocked cycles only and
+leaving out reset cycles, a bench can predict each gate's edges from the
+accesses and loads at the partition (cycle names ``t``, ``S``, ``L`` and
+``W`` as in sections "Adaptation", "Set store and beam switch" and
+"Capture"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - gate
+     - edges
+   * - ``u_bank0_gate``, ``u_bank1_gate``
+     - per beam switch with a write-back: 8 reads of both banks in cycles
+       ``S + 3j``, 8 writes of bank 1 and 8 of bank 0 (none of bank 0 for
+       codes 1008 to 1023), then 8 reads of both banks in ``L + j``; per
+       switch without a write-back only the 8 load reads. Per host access
+       outside a switch, on the bank of address bit 5: a read takes 1 edge, a
+       write 2 (the read of the word and its write). An access that a switch
+       interrupts is made again and takes its edges again.
+   * - ``u_memory0_gate``, ``u_memory1_gate``
+     - per capture, 256 edges each: memory 0 in cycles ``W + 1`` to
+       ``W + 256`` and memory 1 in ``W + 257`` to ``W + 512``. Per host read
+       of a capture word, 1 edge on memory ``addr[9]``. Host writes to the
+       capture memory range take none.
+   * - ``g_entry[e].u_entry_gate``
+     - per update written at the end of ``t + 6`` with lower bin ``b``: one
+       edge on entry ``b`` and one on entry ``b + 1`` if ``b`` < 15 (both taps
+       alike, each with its own bin). An update that a clear drops takes none.
+       Per beam switch, one edge on entries ``2j`` and ``2j + 1`` at the end
+       of ``L + j + 2``, ``j`` = 0 to 7.
+   * - ``u_sequence_gate``
+     - every cycle in which ``switch_q`` or ``busy`` is 1: the start cycle,
+       then 34 busy cycles with a write-back or 10 without, plus any cycle in
+       which ``beam_switch`` (registered) is still 1.
+   * - ``u_start_gate``
+     - 1 per beam switch, at the start edge.
+   * - ``u_loaded_gate``
+     - 1 per beam switch (end of ``L + 9``), and 1 per host write to set ``a``
+       or ``a + 1`` of the current direction, in the write step of that access,
+       whether or not the flag was set.
+   * - ``g_word[q].u_word_gate``, ``g_lane[n].u_lane_gate``
+     - 16 per switch with a write-back (cycles ``S + 3j + 1`` and
+       ``L + j + 1``), 8 without.
+   * - ``u_state_gate``
+     - 513 per capture (the start cycle ``W`` and cycles ``W + 1`` to
+       ``W + 512``), and 1 per start command made while a capture is active.
+   * - ``u_control_gate``
+     - 1 per host write to ``CTRL`` or ``DELAY``, in the cycle before
+       ``reg_ack`` rises.
+   * - ``g_set_word[h].u_set_word_gate``
+     - 1 per host write to the set store, in the cycle after its read, and 1
+       more each time a switch interrupts the write after that cycle and the
+       access is made again.
+   * - ``u_lfsr_gate``
+     - 1 per update in F5 (cycle ``t + 5`` of a feedback sample taken with
+       ``ADAPT_EN`` = 1 and not dropped by a clear before F5).
+
+Reset cycles add one edge on each register gate for every clocked cycle with
+``rst_q`` = 0. The SRAM gates follow their accesses in reset too: a capture or
+host access still decoded in the first cycle of a reset takes its edge, as it
+took the chip enable in release 1.0.
+
+RTL terms of the enables, for a bench that probes them (each gate's
+``enable`` pin carries exactly this):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - gate
+     - enable
+   * - ``u_switch.u_bank0_gate``
+     - ``bank_enable[0] = busy ? (engine_read | write_even) : (host_enable & !host_bank)``
+   * - ``u_switch.u_bank1_gate``
+     - ``bank_enable[1] = busy ? (engine_read | restore_write) : (host_enable & host_bank)``
+   * - ``u_capture.u_memory0_gate``
+     - ``bank_enable[0] = active ? !index[8] : (host_read & !host_pair[8])``
+   * - ``u_capture.u_memory1_gate``
+     - ``bank_enable[1] = active ? index[8] : (host_read & host_pair[8])``
+   * - ``g_entry[e].u_entry_gate``
+     - ``!rst_n | write_a | write_b | write_load`` of entry ``e`` (``rst_n``
+       of the table is the partition's ``rst_q``)
+   * - ``u_sequence_gate``
+     - ``!rst_q | switch_q | busy``, equal to the always block's
+       ``!rst_q | start | restoring | loading_now``
+   * - ``u_start_gate``
+     - ``start = switch_q & !busy``
+   * - ``u_loaded_gate``
+     - ``!rst_q | load_last | host_clear``
+   * - ``g_word[q].u_word_gate``, ``g_lane[n].u_lane_gate``
+     - ``stage_enable``
+   * - ``u_state_gate``
+     - ``!rst_q | capture_start | active``, equal to the always block's
+       ``!rst_q | (capture_start & !active) | active``
+   * - ``u_control_gate``
+     - ``!rst_q | (complete & write_q & (is_ctrl | is_delay))``
+   * - ``g_set_word[h].u_set_word_gate``
+     - ``act & is_set & write_q & (step == 2'd1)``
+   * - ``u_lfsr_gate``
+     - ``!rst_n | valid[5]`` (``rst_n`` of the adaptation is ``rst_q``)
+
+Why these groups. Each SRAM clock pin takes 1.345 pJ an edge whatever the
+chip enable (2.86 mW a pin), and the set store and the capture are idle in
+most cycles. The register groups are those with a hold multiplexer
+that loads in a small share of the cycles: table entries load at most at 2 of
+16 entries a cycle while adapting and once a switch; the switch, capture,
+register block groups load only at switches, captures and host writes; the
+LFSR steps only with feedback, which the router gives to at most two of the
+eight chains at a time. Groups that load in every cycle (the sample path, the
+adaptation pipeline, the read-ahead registers, the switch's first stage and
+load pipeline, the history read) and groups of fewer than 8 flip-flops stay on
+``gated_clk``. The 112-bit and 224-bit words are split at entry boundaries so
+that no gate drives more than 64 flip-flops.
+
 Partition sample path
 ---------------------
 
