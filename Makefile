@@ -22,6 +22,10 @@ GRADES := 1125
 # (make route-spare, eco-metal, signoff-spare, handoff-spare)
 VARIANT ?=
 TAG := $(or $(GRADE),$(VARIANT))
+# release 1.3 (VARIANT=lp): release 1.2's spared build of the clock-gated RTL,
+# whose patch make applies to a copy of the sources in build/lp/src
+LP := $(filter lp,$(VARIANT))
+SOURCES := $(if $(LP),$(BUILD)/src/)
 PERIOD_NS := $(if $(GRADE),0.888889,0.941176)
 CONFIG_dpd_chain := dpd_chain$(TAG:%=_%)
 CONFIG_huila_dpd := huila_dpd$(TAG:%=_%)
@@ -29,8 +33,9 @@ FUNC_SDC_dpd_chain := constraints/dpd_chain$(GRADE:%=_%).func.sdc
 FUNC_SDC_huila_dpd := constraints/huila_dpd$(GRADE:%=_%).func.sdc
 GRADE_SETTINGS_dpd_chain := $(TAG:%=flow/dpd_chain_%.tcl)
 GRADE_SETTINGS_huila_dpd := $(TAG:%=flow/huila_dpd_%.tcl)
-GRADE_INPUTS_dpd_chain := $(if $(TAG),flow/dpd_chain.pins) $(if $(VARIANT),flow/spares.tcl flow/dpd_chain_spare.swaps)
-GRADE_INPUTS_huila_dpd := $(if $(TAG),flow/huila_dpd.pins) $(if $(VARIANT),flow/spares.tcl)
+SWAPS := flow/dpd_chain_$(VARIANT).swaps
+GRADE_INPUTS_dpd_chain := $(if $(TAG),flow/dpd_chain.pins) $(if $(VARIANT),flow/spares.tcl $(SWAPS)) $(if $(LP),flow/dpd_chain_spare.tcl)
+GRADE_INPUTS_huila_dpd := $(if $(TAG),flow/huila_dpd.pins) $(if $(VARIANT),flow/spares.tcl) $(if $(LP),flow/huila_dpd_spare.tcl)
 SIGNOFF_DIR ?= build/signoff
 METAL := $(BUILD)/metal
 
@@ -61,8 +66,10 @@ $(BUILD)/lef/fakeregfile_128x64.lef: $(PLATFORM)/lef/fakeregfile_128x64.lef
 
 # sources from the design description, SRAM models left to their Liberty views
 design_files = $(if $(wildcard designs/$(1).json),$(shell $(PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(f for f in d["files"] if not f.startswith("macros/")))' designs/$(1).json))
-RTL_dpd_chain ?= $(call design_files,dpd_chain)
-RTL_huila_dpd ?= $(call design_files,huila_dpd)
+RTL_FILES_dpd_chain := $(call design_files,dpd_chain)
+RTL_FILES_huila_dpd := $(call design_files,huila_dpd)
+RTL_dpd_chain ?= $(addprefix $(SOURCES),$(RTL_FILES_dpd_chain))
+RTL_huila_dpd ?= $(addprefix $(SOURCES),$(RTL_FILES_huila_dpd))
 
 # the partition is a hardened block at the top
 BLOCK_LIB := $(BUILD)/dpd_chain/abstract/dpd_chain.lib
@@ -102,7 +109,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	@echo "$(1): synthesis"
 	@mkdir -p $$(@D)
 	@SYNTH_TOP=$(1) SYNTH_RESULTS=$$(@D) SYNTH_THREADS=$(THREADS) \
-	SYNTH_LIBS="$$(LIBS_$(1))" SYNTH_DONT_USE="$$(DONT_USE)" SYNTH_INCLUDE="rtl" \
+	SYNTH_LIBS="$$(LIBS_$(1))" SYNTH_DONT_USE="$$(DONT_USE)" SYNTH_INCLUDE="$(SOURCES)rtl" \
 	SYNTH_BLACKBOX="$$(BLACKBOX_$(1))" SYNTH_FILES="$$(RTL_$(1))" \
 	SYNTH_SDC=$(FUNC_SDC_$(1)) \
 	$$(SYNTHESIZE) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
@@ -316,7 +323,7 @@ $(foreach level,$(LEVELS),check-reset_x-$(level)): check-reset_x-%:
 	$(PYTHON) checks/verdict.py reset_x_$* $(CHECKS_DIR)/reset/$*.log $$status
 
 # a lost reset at each level must fail it
-RESET_CASES := switch_without_reset:rtl/dpd_switch.sv:dpd_chain ahb_ready_without_reset:rtl/top_ahb.sv:huila_dpd
+RESET_CASES := switch_without_reset:$(SOURCES)rtl/dpd_switch.sv:dpd_chain ahb_ready_without_reset:$(SOURCES)rtl/top_ahb.sv:huila_dpd
 check-reset_x-fails:
 	@for entry in $(RESET_CASES); do \
 		IFS=: read -r case source level <<< "$$entry"; \
@@ -621,12 +628,12 @@ handoff-levels: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/SHA256SUMS)
 # partition, and the top streamed again with the changed partition
 ECO := $(BUILD)/eco
 ECO_SOURCES := rtl model tb macros
-$(ECO)/src.sum: eco/saturating_accumulate.patch $(foreach dir,$(ECO_SOURCES),$(wildcard $(dir)/*.* $(dir)/*/*.*)) FORCE
+$(ECO)/src.sum: eco/saturating_accumulate.patch $(if $(LP),$(LP_PATCH)) $(foreach dir,$(ECO_SOURCES),$(wildcard $(dir)/*.* $(dir)/*/*.*)) FORCE
 	$(call stamp,eco sources)
 
-$(ECO)/src/applied: $(ECO)/src.sum
+$(ECO)/src/applied: $(ECO)/src.sum $(if $(LP),$(SOURCES)applied)
 	@rm -rf $(ECO)/src && mkdir -p $(ECO)/src
-	@cp -r $(ECO_SOURCES) $(ECO)/src/
+	@cp -r $(addprefix $(SOURCES),$(ECO_SOURCES)) $(ECO)/src/
 	@patch -s -d $(ECO)/src -p1 < eco/saturating_accumulate.patch
 	@mkdir -p $(ECO)/designs
 	@for level in $(LEVELS); do \
@@ -639,7 +646,7 @@ $(ECO)/dpd_chain/synth.v: $(ECO)/src/applied tools/synth.tcl constraints/dpd_cha
 	@mkdir -p $(@D)
 	@SYNTH_TOP=dpd_chain SYNTH_RESULTS=$(@D) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(LIBS_dpd_chain)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_INCLUDE="$(ECO)/src/rtl" \
-	SYNTH_BLACKBOX= SYNTH_FILES="$(addprefix $(ECO)/src/,$(RTL_dpd_chain))" \
+	SYNTH_BLACKBOX= SYNTH_FILES="$(addprefix $(ECO)/src/,$(RTL_FILES_dpd_chain))" \
 	SYNTH_SDC=constraints/dpd_chain.func.sdc \
 	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
@@ -766,8 +773,8 @@ worst-paths:
 	$(call worst_paths,$(CONFIG_dpd_chain),$(BUILD)/dpd_chain/final.v,$(CHECKS_DIR)/parasitics/dpd_chain.spef,dpd_chain,$(WORST_DIR)/dpd_chain) || status=1; \
 	$(if $(GRADE)$(VARIANT),,$(call worst_paths,dpd_chain_eco,$(ECO)/dpd_chain/final.v,$(CHECKS_DIR)/parasitics/eco_dpd_chain.spef,dpd_chain,$(WORST_DIR)/dpd_chain_eco) || status=1;) \
 	$(call worst_paths,$(CONFIG_huila_dpd),$(BUILD)/huila_dpd/final.v,$(CHECKS_DIR)/parasitics/huila_dpd.spef,huila_dpd,$(WORST_DIR)/huila_dpd) || status=1; \
-	$(if $(VARIANT),$(call worst_paths,dpd_chain_metal,$(METAL)/dpd_chain/final.v,$(BUILD)/checks-metal/parasitics/dpd_chain.spef,dpd_chain,$(WORST_DIR)/dpd_chain_metal) || status=1;) \
-	$(if $(VARIANT),$(call worst_paths,huila_dpd_metal,$(METAL)/huila_dpd/final.v,$(BUILD)/checks-metal/parasitics/huila_dpd.spef,huila_dpd,$(WORST_DIR)/huila_dpd_metal,huila_dpd_metal) || status=1;) \
+	$(if $(VARIANT),$(call worst_paths,$(METAL_CONFIG_dpd_chain),$(METAL)/dpd_chain/final.v,$(BUILD)/checks-metal/parasitics/dpd_chain.spef,dpd_chain,$(WORST_DIR)/dpd_chain_metal) || status=1;) \
+	$(if $(VARIANT),$(call worst_paths,$(METAL_CONFIG_huila_dpd),$(METAL)/huila_dpd/final.v,$(BUILD)/checks-metal/parasitics/huila_dpd.spef,huila_dpd,$(WORST_DIR)/huila_dpd_metal,huila_dpd_metal) || status=1;) \
 	exit $$status
 
 # a path report cut off inside a path, and a layout without its parasitics, must fail it
@@ -838,7 +845,9 @@ check-drop_in-fails:
 # the saturating accumulate made from them by a change of metal and vias only
 SPARE_MAKE = $(MAKE) --no-print-directory VARIANT=spare BUILD=$(BUILD)/spare SIGNOFF_DIR=$(SIGNOFF_DIR) RELEASE_BUILD=$(BUILD)
 
-SPARE_CONFIGS := dpd_chain_spare huila_dpd_spare dpd_chain_metal huila_dpd_metal
+METAL_CONFIG_dpd_chain := dpd_chain$(LP:%=_%)_metal
+METAL_CONFIG_huila_dpd := huila_dpd$(LP:%=_%)_metal
+VARIANT_CONFIGS := $(CONFIG_dpd_chain) $(CONFIG_huila_dpd) $(METAL_CONFIG_dpd_chain) $(METAL_CONFIG_huila_dpd)
 
 .PHONY: route-spare trial-spare eco-metal signoff-spare handoff-spare check-own-spare table-spare worst-paths-spare
 route-spare:
@@ -874,9 +883,9 @@ trial: $(BUILD)/dpd_chain/final.odb
 	@mkdir -p $(BUILD)/trial
 	@$(call PNR_ENV,dpd_chain,final) RESULTS=$(BUILD)/trial BASE=$(BUILD)/dpd_chain TRIAL=1 \
 		$(PNR) eco/metal.tcl > $(BUILD)/trial/trial.log 2>&1 || { grep -E 'Error|ERROR' $(BUILD)/trial/trial.log | tail -20; exit 1; }
-	@{ grep '^#' flow/dpd_chain_spare.swaps; { grep -v '^#' flow/dpd_chain_spare.swaps || true; cat $(BUILD)/trial/vt_swaps.tcl; } | sort -u; } > $(BUILD)/trial/swaps
-	@mv $(BUILD)/trial/swaps flow/dpd_chain_spare.swaps
-	@echo "threshold swaps listed: $$(grep -vc '^#' flow/dpd_chain_spare.swaps || true)"
+	@{ grep '^#' $(SWAPS); { grep -v '^#' $(SWAPS) || true; cat $(BUILD)/trial/vt_swaps.tcl; } | sort -u; } > $(BUILD)/trial/swaps
+	@mv $(BUILD)/trial/swaps $(SWAPS)
+	@echo "threshold swaps listed: $$(grep -vc '^#' $(SWAPS) || true)"
 
 # the metal revision of the partition, from the routed spared base
 $(METAL)/dpd_chain/metal.sum: $(BUILD)/dpd_chain/final.odb eco/metal.tcl flow/common.tcl flow/dpd_chain.tcl $(GRADE_SETTINGS_dpd_chain) \
@@ -930,7 +939,7 @@ metal: $(METAL)/dpd_chain/final.gds $(METAL)/dpd_chain/abstract/dpd_chain.lib $(
 signoff-variant: route-dpd_chain route-huila_dpd metal
 	@test -n "$(VARIANT)" || { echo "signoff-variant needs VARIANT"; exit 1; }
 	@status=0; \
-	for config in $(SPARE_CONFIGS); do \
+	for config in $(VARIANT_CONFIGS); do \
 		$(SIGNOFF) run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-own check-own-metal || status=1; \
@@ -938,7 +947,7 @@ signoff-variant: route-dpd_chain route-huila_dpd metal
 
 check-own-metal: metal
 	$(MAKE) --no-print-directory check-own LAYOUT=$(METAL) CHECKS_DIR=$(BUILD)/checks-metal \
-		IR_REPORT_dpd_chain=$(SIGNOFF_DIR)/dpd_chain_metal/report.json IR_REPORT_huila_dpd=$(SIGNOFF_DIR)/huila_dpd_metal/report.json
+		IR_REPORT_dpd_chain=$(SIGNOFF_DIR)/$(METAL_CONFIG_dpd_chain)/report.json IR_REPORT_huila_dpd=$(SIGNOFF_DIR)/$(METAL_CONFIG_huila_dpd)/report.json
 
 # the metal revision: the changed partition's layout, netlist, parasitics and
 # views, and the top's with it
@@ -991,3 +1000,47 @@ handoff-metal: $(HANDOFF)/metal/SHA256SUMS
 .PHONY: spare-table
 spare-table:
 	@$(PYTHON) checks/spare_table.py $(foreach level,$(LEVELS),--netlist $(level)=$(BUILD)/$(level)/final.v) $(addprefix --lef ,$(CELL_LEFS))
+
+# release 1.3: the clock-gated RTL as a patch on a copy of the sources, built
+# with release 1.2's spares (VARIANT=lp, into build/lp), and its metal-only
+# saturating revision from the saturating patch on top of it
+LP_PATCH := power/clock_gating.patch
+LP_SOURCES := rtl model tb macros
+LP_MAKE = $(MAKE) --no-print-directory VARIANT=lp BUILD=$(BUILD)/lp SIGNOFF_DIR=$(SIGNOFF_DIR) RELEASE_BUILD=$(BUILD)
+
+ifneq ($(LP),)
+$(SOURCES)src.sum: $(LP_PATCH) $(foreach dir,$(LP_SOURCES),$(wildcard $(dir)/*.* $(dir)/*/*.*)) FORCE
+	$(call stamp,lp sources)
+
+$(SOURCES)applied: $(SOURCES)src.sum
+	@rm -rf $(SOURCES)rtl $(SOURCES)model $(SOURCES)tb $(SOURCES)macros $(SOURCES)designs
+	@mkdir -p $(SOURCES)designs
+	@cp -r $(LP_SOURCES) $(SOURCES)
+	@patch -s -d $(SOURCES) -p1 < $(LP_PATCH)
+	@for level in $(LEVELS); do \
+		sed -E 's#"(rtl|model|tb|macros)/#"$(SOURCES)\1/#' designs/$$level.json > $(SOURCES)designs/$$level.json; \
+	done
+	@touch $@
+
+$(sort $(RTL_dpd_chain) $(RTL_huila_dpd)): $(SOURCES)applied ;
+endif
+
+.PHONY: route-lp trial-lp eco-lp-metal signoff-lp handoff-lp check-own-lp table-lp worst-paths-lp sources-lp
+sources-lp:
+	$(LP_MAKE) $(BUILD)/lp/src/applied
+route-lp:
+	$(LP_MAKE) route-dpd_chain route-huila_dpd
+trial-lp:
+	$(LP_MAKE) trial
+eco-lp-metal:
+	$(LP_MAKE) metal
+signoff-lp: route-dpd_chain route-huila_dpd
+	$(LP_MAKE) signoff-variant
+handoff-lp:
+	$(LP_MAKE) handoff-levels handoff-metal
+check-own-lp: route-dpd_chain route-huila_dpd
+	$(LP_MAKE) check-own check-own-metal
+table-lp:
+	$(LP_MAKE) spare-table
+worst-paths-lp:
+	$(LP_MAKE) worst-paths

@@ -273,3 +273,84 @@ proc report_port_skew {} {
     }
     return [join $lines \n]
 }
+
+# clock arrival of the registers behind the unit clock gates against the mean
+# of those on the partition's clock alone, at each corner
+proc report_gate_spread {} {
+    set lines {}
+    dict for {corner pins} [::clock_arrival::sinks dpd_clk] {
+        set free {}
+        set gated {}
+        dict for {pin time} $pins {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            set behind_gate 0
+            while {$net ne "NULL"} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    break
+                }
+                set inst [$driver getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match ICG* $master]} {
+                    set behind_gate [expr {![string match *u_root_gate* [$inst getName]]}]
+                    break
+                }
+                if {![regexp {^(BUF|INV)} $master]} {
+                    break
+                }
+                set net [[$inst findITerm A] getNet]
+            }
+            if {$behind_gate} {
+                dict set gated [get_full_name $pin] $time
+            } else {
+                dict set free [get_full_name $pin] $time
+            }
+        }
+        if {![dict size $gated] || ![dict size $free]} {
+            lappend lines "gate_spread_${corner}_ps none: [dict size $gated] gated and [dict size $free] other registers"
+            continue
+        }
+        set mean [::clock_arrival::mean $free]
+        set worst 0.0
+        set worst_pin ""
+        dict for {pin time} $gated {
+            if {abs($time - $mean) > abs($worst)} {
+                set worst [expr {$time - $mean}]
+                set worst_pin $pin
+            }
+        }
+        lappend lines [format "gate_spread_%s_ps %+.1f gated %d mean %.1f others %d mean %.1f %s" $corner $worst \
+            [dict size $gated] [::clock_arrival::mean $gated] [dict size $free] $mean $worst_pin]
+    }
+    return [join $lines \n]
+}
+
+# transition at each memory clock gate's output and at its macro's clock pin,
+# the largest (slow corner) and the smallest (fast corner)
+proc report_memory_clocks {} {
+    set lines {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_root_gate* [$inst getName]]} {
+            continue
+        }
+        set pins [list [get_pins [$inst getName]/GCLK]]
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {[string match BUF* [[$load getMaster] getName]]} {
+                foreach sink [[[$load findITerm Y] getNet] getITerms] {
+                    if {[[[$sink getInst] getMaster] isBlock]} {
+                        lappend pins [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+                    }
+                }
+            }
+        }
+        if {[llength $pins] < 2} {
+            continue
+        }
+        foreach pin $pins {
+            lappend lines [format "memory_clock_slew_ps %s slow %.1f fast %.1f" [get_full_name $pin] \
+                [get_property $pin slew_max] [get_property $pin slew_min]]
+        }
+    }
+    return [join $lines \n]
+}

@@ -11,6 +11,16 @@ set block [ord::get_db_block]
 # macro clock pins leave the clock net until the tree stands, so that the tree
 # builder does not give them a macro branch of their own. The flops that shared
 # the net are kept to find a leaf for each pin afterwards.
+proc clock_partners {net} {
+    set partners {}
+    foreach other [$net getITerms] {
+        if {[[$other getMTerm] getName] eq "CLK" && [string match SDFH* [[[$other getInst] getMaster] getName]]} {
+            lappend partners [[$other getInst] getName]
+        }
+    }
+    return $partners
+}
+
 set macro_clocks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -22,17 +32,24 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || ![sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} {
             continue
         }
-        set partners {}
-        foreach other [$net getITerms] {
-            if {[[$other getMTerm] getName] eq "CLK" && [string match SDFH* [[[$other getInst] getMaster] getName]]} {
-                lappend partners [[$other getInst] getName]
+        set partners [clock_partners $net]
+        set gate ""
+        if {![llength $partners] && [info exists memory_gate_buffer]} {
+            set gate [[$net getFirstOutput] getInst]
+            if {![string match ICG* [[$gate getMaster] getName]]} {
+                error "[$inst getName]/[[$iterm getMTerm] getName] is clocked by [$gate getName], which is no clock gate"
             }
+            set partners [clock_partners [[$gate findITerm CLK] getNet]]
         }
         if {![llength $partners]} {
             error "[$inst getName]/[[$iterm getMTerm] getName] shares its clock net with no flop"
         }
-        lappend macro_clocks [list $iterm $partners]
-        $iterm disconnect
+        lappend macro_clocks [list $iterm $partners $gate]
+        if {$gate eq ""} {
+            $iterm disconnect
+        } else {
+            [$gate findITerm CLK] disconnect
+        }
     }
 }
 puts "macro clock pins off the tree [llength $macro_clocks]"
@@ -44,7 +61,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 # without loading their leaf net
 set serial 0
 foreach entry $macro_clocks {
-    lassign $entry iterm partners
+    lassign $entry iterm partners gate
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
         lassign [[$iterm getInst] getLocation] x y
@@ -63,12 +80,27 @@ foreach entry $macro_clocks {
     set leaf_driver [[[$best findITerm CLK] getNet] getFirstOutput]
     set leaf_buffer [$leaf_driver getInst]
     set feed [[$leaf_buffer findITerm A] getNet]
-    $iterm connect $feed
     set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $pin] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clkbuf_macro_$serial -net_name clknet_macro_$serial
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {$gate eq ""} {
+        $iterm connect $feed
+        insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $pin] \
+            -location $location -buffer_name clkbuf_macro_$serial -net_name clknet_macro_$serial
+    } else {
+        # a memory's own clock gate and the strong buffer after it, for the
+        # macro's large clock pin, take the place of a leaf buffer and the
+        # level above it
+        for {set level 1} {$level < $memory_gate_levels} {incr level} {
+            set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
+        }
+        [$gate findITerm CLK] connect $feed
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        insert_buffer -buffer_cell $memory_gate_buffer -load_pins [get_pins $pin] \
+            -location $location -buffer_name clkbuf_memory_$serial -net_name clknet_memory_$serial
+        puts [format "%s gated by %s" $pin [$gate getName]]
+    }
     incr serial
     puts [format "%s beside %s, %.1f um from %s" $pin [$leaf_buffer getName] \
         [expr {$best_distance / double($dbu)}] [$best getName]]
@@ -125,4 +157,10 @@ report_clock_skew
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $results/cts.timing
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $results/cts.timing
 report_stage cts
+if {[info exists memory_gate_buffer]} {
+    set out [open $results/cts.rpt a]
+    puts $out [report_gate_spread]
+    puts $out [report_memory_clocks]
+    close $out
+}
 save_stage cts

@@ -40,5 +40,9 @@ report_stage final
 if {$level eq "dpd_chain"} {
     set out [open $results/final.rpt a]
     puts $out [report_port_skew]
+    if {[info exists memory_gate_buffer]} {
+        puts $out [report_gate_spread]
+        puts $out [report_memory_clocks]
+    }
     close $out
 }

@@ -14,9 +14,25 @@ set dbu [$block getDbUnitsPerMicron]
 # stronger size first, since repair can no longer size them.
 if {[info exists eco_kept_nets]} {
     set kept 0
+    set buffered 0
     foreach net [$block getNets] {
         if {![string match $eco_kept_nets [$net getName]]} {
             continue
+        }
+        # a kept net with a weak driver of another kind and many loads gets a
+        # strong buffer, as repair may not touch it later
+        if {[info exists eco_kept_buffer] && [llength [$net getITerms]] > $eco_kept_fanout + 1} {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && ![string match INV* [[[$driver getInst] getMaster] getName]]} {
+                set feed [odb::dbNet_create $block "[$net getName]_driver"]
+                $driver disconnect
+                $driver connect $feed
+                set buffer [odb::dbInst_create $block [$db findMaster $eco_kept_buffer] "eco_kept_buffer_$buffered"]
+                [$buffer findITerm A] connect $feed
+                [$buffer findITerm Y] connect $net
+                $buffer setDoNotTouch 1
+                incr buffered
+            }
         }
         # a metal-only change finds every sum bit by its name, so repair may
         # neither buffer the net nor merge it into a buffer's output
@@ -34,6 +50,9 @@ if {[info exists eco_kept_nets]} {
         }
     }
     puts "eco drivers kept $kept"
+    if {[info exists eco_kept_buffer]} {
+        puts "eco nets buffered $buffered"
+    }
     if {$kept == 0} {
         error "no net matches $eco_kept_nets"
     }

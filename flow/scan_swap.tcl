@@ -31,11 +31,19 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops $swapped"
 
-# clock gates take scan_en on their test enable
+# clock gates take scan_en on their test enable, but those of the SRAMs,
+# which are not scanned, follow their functional enable in shift too
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         set net [[$inst findITerm SE] getNet]
-        if {$net ne $enable} {
+        if {$net eq $enable} {
+            continue
+        }
+        set sinks [[[$inst findITerm GCLK] getNet] getITerms]
+        foreach sink $sinks {
+            if {[$sink isOutputSignal] || [[[$sink getInst] getMaster] isBlock]} {
+                continue
+            }
             error "clock gate [$inst getName] has no scan_en on SE"
         }
     }
