@@ -323,7 +323,8 @@ $(foreach level,$(LEVELS),check-reset_x-$(level)): check-reset_x-%:
 	$(PYTHON) checks/verdict.py reset_x_$* $(CHECKS_DIR)/reset/$*.log $$status
 
 # a lost reset at each level must fail it
-RESET_CASES := switch_without_reset:$(SOURCES)rtl/dpd_switch.sv:dpd_chain ahb_ready_without_reset:$(SOURCES)rtl/top_ahb.sv:huila_dpd
+RESET_SOURCES ?= $(SOURCES)
+RESET_CASES = switch_without_reset:$(RESET_SOURCES)rtl/dpd_switch.sv:dpd_chain ahb_ready_without_reset:$(RESET_SOURCES)rtl/top_ahb.sv:huila_dpd
 check-reset_x-fails:
 	@for entry in $(RESET_CASES); do \
 		IFS=: read -r case source level <<< "$$entry"; \
@@ -334,6 +335,31 @@ check-reset_x-fails:
 		if $(MAKE) --no-print-directory check-reset_x-$$level RTL_$$level="$${files/$$source/$$dir/$$(basename $$source)}" CHECKS_DIR=$$dir; then \
 			echo "FAIL reset_x-fails: $$case passed"; exit 1; fi; \
 		echo "PASS reset_x-fails: $$case rejected"; \
+	done
+
+# release 1.3 (VARIANT=lp BUILD=build/lp): each clock gate of the partition passes
+# an edge exactly in the cycles in which its SRAM is enabled or its registers load
+GATING_MODEL ?= $(SOURCES)model/dpd_model_pkg.sv
+GATING_BENCH = $(GATING_MODEL) tb/dpd_chain_gating_tb.sv
+.PHONY: check-gated_clocks check-gated_clocks-fails
+check-gated_clocks: $(RTL_dpd_chain)
+	@test -n "$(LP)" || { echo "FAIL gated_clocks: needs VARIANT=lp BUILD=build/lp"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/gated_clocks
+	@status=0; $(call simulate,dpd_chain_gating_tb,$(CELL_MODEL_ICG) $(SRAM_MODELS) $(RTL_dpd_chain) $(GATING_BENCH),$(CHECKS_DIR)/gated_clocks/dpd_chain.log,300) || status=$$?; \
+	$(PYTHON) checks/verdict.py gated_clocks $(CHECKS_DIR)/gated_clocks/dpd_chain.log $$status
+
+# an SRAM gate stuck on and a register gate stuck off must fail it
+GATING_CASES = memory_gate_always_on:$(RESET_SOURCES)rtl/dpd_switch.sv register_gate_always_off:$(RESET_SOURCES)rtl/dpd_regs.sv
+check-gated_clocks-fails: $(RTL_dpd_chain)
+	@for entry in $(GATING_CASES); do \
+		IFS=: read -r case source <<< "$$entry"; \
+		dir=$(CHECKS_DIR)/cases/$$case; mkdir -p $$dir; \
+		sed -f tests/cases/$$case.sed $$source > $$dir/$$(basename $$source); \
+		cmp -s $$source $$dir/$$(basename $$source) && { echo "FAIL gated_clocks-fails: $$case changed nothing"; exit 1; }; \
+		files="$(RTL_dpd_chain)"; \
+		if $(MAKE) --no-print-directory check-gated_clocks RTL_dpd_chain="$${files/$$source/$$dir/$$(basename $$source)}" CHECKS_DIR=$$dir; then \
+			echo "FAIL gated_clocks-fails: $$case passed"; exit 1; fi; \
+		echo "PASS gated_clocks-fails: $$case rejected"; \
 	done
 # scan shift through every chain of the stitched netlists, the routed one where it exists
 CELL_MODEL_LIBS := $(call cell_libs,TT)
@@ -567,7 +593,7 @@ register-audit-fails:
 	echo "PASS register-audit-fails: register_audit_bad.v rejected"
 
 # fast checks for CI once both levels are placed, slow ones for make signoff
-CHECKS_FAST := reset_x scan_shift slvt_share floorplan
+CHECKS_FAST := reset_x scan_shift slvt_share floorplan $(if $(LP),gated_clocks)
 CHECKS_SLOW := idle_power flat_timing ir_split $(if $(GRADE),drop_in,$(if $(VARIANT),drop_in) frozen_layout)
 
 .PHONY: check-own check-own-fast check-own-slow check-own-fails
@@ -947,6 +973,8 @@ signoff-variant: route-dpd_chain route-huila_dpd metal
 
 check-own-metal: metal
 	$(MAKE) --no-print-directory check-own LAYOUT=$(METAL) CHECKS_DIR=$(BUILD)/checks-metal \
+		RTL_dpd_chain="$(addprefix $(ECO)/src/,$(RTL_FILES_dpd_chain))" RTL_huila_dpd="$(addprefix $(ECO)/src/,$(RTL_FILES_huila_dpd))" \
+		GATING_MODEL=$(ECO)/src/model/dpd_model_pkg.sv RESET_SOURCES=$(ECO)/src/ \
 		IR_REPORT_dpd_chain=$(SIGNOFF_DIR)/$(METAL_CONFIG_dpd_chain)/report.json IR_REPORT_huila_dpd=$(SIGNOFF_DIR)/$(METAL_CONFIG_huila_dpd)/report.json
 
 # the metal revision: the changed partition's layout, netlist, parasitics and

@@ -157,45 +157,34 @@ Clock gating of release 1.3
 
 Release 1.3 adds 56 clock gates below the root gate of ``dpd_chain``: 4 for
 the SRAMs of the set store and the capture, and 52 for register groups that
-hold in most cycles. Every gate is an instance of ``dpd_clock_gate`` (one
-``ICGx1_ASAP7_75t_R``). It takes the root gate's output ``gated_clk`` as its
-clock, so no path from ``dpd_clk`` passes more than two gates. The partition's
-ports do not change.
+hold in most cycles. Each is an instance of ``dpd_clock_gate`` (one
+``ICGx1_ASAP7_75t_R``) clocked by the root gate's output ``gated_clk``, so no
+clock path passes more than two gates. The function, the ports and the
+registers' code are those of release 1.0: only the clock of each group
+changes.
 
-Edge rule. A gate's enable is computed from registers only, and the gate
-latches it while the clock is low. The gated clock therefore has a rising edge
-at the end of cycle ``t`` exactly when, in cycle ``t``:
+A gate latches its enable while the clock is low, and the enable is computed
+from registers. The gated clock has a rising edge at the end of cycle ``t``
+exactly when ``clock_on`` is 1 in cycle ``t`` and the gate's enable or test
+enable is 1 in that cycle. Each enable is the whole load condition of its
+group: the synchronous reset (``rst_q`` = 0) where the group has one, every
+clear and every write. A group therefore loads in exactly the cycles of
+release 1.0, and in functional mode (``scan_en`` = 0) it takes an edge in
+exactly the cycles that the table of expected edges below gives.
 
-* ``clock_on`` is 1 (the root gate passes the edge), and
-* the gate's enable in the table below is 1, or its test enable is 1.
+The enable of each SRAM gate is the signal that drives the macro's chip
+enable, so a macro takes an edge only when it is read or written. Its outputs
+and contents hold without the edge as they hold with the chip enable low. The
+SRAM gates' test enable is 0, because the macros are not scanned. The history
+register file (``u_adapt.u_history``) is accessed in every clocked cycle and
+stays on ``gated_clk``. The register gates' test enable is ``scan_en``, so
+every scan flip-flop is clocked in shift mode.
 
-In the functional mode (``scan_en`` = 0) the number of edges that a gate
-passes equals the number of clocked cycles in which its enable is 1. Each
-enable is the whole load condition of its registers: the synchronous reset
-(``rst_q`` = 0), every clear and every write. The code of each register is
-unchanged, with its reset, clear and write priority and its hold, so the
-registers still load in exactly the cycles of release 1.0. An edge in which no
-term of the register's own code is true cannot occur. A register group on a
-gate therefore changes only at edges of its gate, and a bench that counts the
-edges of a gate and the loads that the tables below list must find them equal
-cycle for cycle.
-
-SRAM gates. The enable of each SRAM gate is the signal that drives that
-macro's chip enable, so a macro takes an edge in exactly the cycles in which
-it is accessed (read or written), and none otherwise. Outside an access a
-single-port macro of the kit keeps its outputs and contents with or without
-the edge, so the function is unchanged. The test enable of the SRAM gates is
-0: the macros are not scanned, and in shift mode they follow their functional
-enables. The history register file (``u_adapt.u_history``) is accessed in every
-clocked cycle and stays on ``gated_clk``.
-
-Register gates. Their test enable is ``scan_en``, so in shift mode every
-register gate passes every edge of the root gate and the scan chains shift
-as before. In the functional mode ``scan_en`` is 0.
-
-Reset. Every register gate's enable holds the term ``rst_q`` = 0, and the
-root gate is held on through the reset and 4 cycles after it, so every
-register that carries ``rst_n`` still sees each reset edge (review item R1).
+Every group with a reset has the term ``rst_q`` = 0 in its enable, and the
+root gate is held on through the reset, so each such register still takes its
+reset value (review items R1 and P2). The groups of ``u_start_gate``,
+``g_word``, ``g_lane`` and ``g_set_word`` have no reset, in release 1.0 as
+now, and are unknown after power-up until their first load.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +327,7 @@ accesses and loads at the partition (cycle names ``t``, ``S``, ``L`` and
        ``L + j + 1``), 8 without.
    * - ``u_state_gate``
      - 513 per capture (the start cycle ``W`` and cycles ``W + 1`` to
-       ``W + 512``), and 1 per start command made while a capture is active.
+       ``W + 512``). A start command while a capture is active adds none.
    * - ``u_control_gate``
      - 1 per host write to ``CTRL`` or ``DELAY``, in the cycle before
        ``reg_ack`` rises.
@@ -350,8 +339,8 @@ accesses and loads at the partition (cycle names ``t``, ``S``, ``L`` and
      - 1 per update in F5 (cycle ``t + 5`` of a feedback sample taken with
        ``ADAPT_EN`` = 1 and not dropped by a clear before F5).
 
-Reset cycles add one edge on each register gate for every clocked cycle with
-``rst_q`` = 0. The SRAM gates follow their accesses in reset too: a capture or
+Reset cycles add one edge on each register gate with a reset term for every
+clocked cycle with ``rst_q`` = 0. The SRAM gates follow their accesses in reset too: a capture or
 host access still decoded in the first cycle of a reset takes its edge, as it
 took the chip enable in release 1.0.
 
