@@ -6,6 +6,19 @@ set_dont_use $::env(DONT_USE)
 
 # inputs reach their logic through a buffer of their own
 buffer_ports -inputs
+if {[info exists port_buffers_fixed] && $port_buffers_fixed} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                [$iterm getInst] setDoNotTouch 1
+            }
+        }
+    }
+}
 
 # port registers in a band along the pin edge
 if {$role eq "partition"} {
