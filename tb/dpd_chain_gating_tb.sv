@@ -1,23 +1,5 @@
 `timescale 1ns/1ps
 
-// Clock gates of release 1.3 in the partition (specification, "Clock gating
-// of release 1.3"). Every rising edge of each gate below the root gate is
-// counted and judged cycle by cycle:
-//  - an SRAM gate must pass an edge exactly in the partition-clock cycles in
-//    which its macro's chip enable (ce_in) is high;
-//  - a register gate must pass an edge exactly in the cycles in which its group
-//    is reset, cleared, written or updated as the specification's table states,
-//    taken from the reference model's state and the register traffic, and
-//    every change of a group's value must fall on an edge of its gate in a
-//    cycle with a load condition.
-// The partition's outputs and every register read are compared with the
-// reference model. The run starts from a reset with every gate's latch forced
-// closed, so that a register reaches its reset value only through its gate's
-// enable, and it later resets the partition in the middle of a beam switch and
-// of a capture. Over its first part the counted edges are also set against
-// the specification's table of expected edges, counted from the switches,
-// captures and accesses made. The last line is BENCH PASS only when every
-// check passed. Run: make VARIANT=lp BUILD=build/lp check-gated_clocks
 module dpd_chain_gating_tb;
   import dpd_model_pkg::*;
 
@@ -108,7 +90,7 @@ module dpd_chain_gating_tb;
     .scan_out    (scan_out)
   );
 
-  // ---------------------------------------------------------------- gates
+  // gates
 
   wire [NUM_GATES:0] gated;         // each gate's output clock
   wire [63:0] group_value [NUM_GATES];  // each register gate's group, 0 for an SRAM gate
@@ -217,7 +199,7 @@ module dpd_chain_gating_tb;
                  dut.u_switch.u_bank1.u_ram.we_in, dut.u_switch.u_bank0.u_ram.we_in};
   end
 
-  // ---------------------------------------------------------------- state
+  // state
 
   dpd_chain_model model;
   longint cycle_count;
@@ -283,7 +265,7 @@ module dpd_chain_gating_tb;
   // reset values of the groups after the power-up reset
   logic [63:0] reset_snapshot [NUM_GATES];
 
-  // ---------------------------------------------------------------- helpers
+  // helpers
 
   function automatic void fail(string text);
     errors++;
@@ -310,7 +292,7 @@ module dpd_chain_gating_tb;
     return request.addr >= ADDR_SET;
   endfunction
 
-  // ---------------------------------------------------------------- clock and watchdog
+  // clock and watchdog
 
   initial begin
     dpd_clk = 0;
@@ -325,7 +307,7 @@ module dpd_chain_gating_tb;
     $finish;
   end
 
-  // ---------------------------------------------------------------- judging the gates
+  // judging the gates
 
   // the load condition of every group for the edge at the end of this cycle,
   // from the model's state in the cycle and the pins applied in it
@@ -475,7 +457,7 @@ module dpd_chain_gating_tb;
     host_read_for_write_prev = host_read && bus_current.write;
   endfunction
 
-  // ---------------------------------------------------------------- model and outputs
+  // model and outputs
 
   function automatic chain_pins_t pins_now();
     chain_pins_t pins;
@@ -581,7 +563,7 @@ module dpd_chain_gating_tb;
     repeat (count) cycle();
   endtask
 
-  // ---------------------------------------------------------------- expected edges of the specification's table
+  // expected edges of the specification's table
 
   // a switch starts at the end of this cycle: sets a and a + 1 of the current
   // direction are written back only while the loaded flag is set
@@ -641,7 +623,7 @@ module dpd_chain_gating_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------- agents
+  // agents
 
   function automatic void sample_agent();
     if (!samples_on) begin
@@ -837,7 +819,7 @@ module dpd_chain_gating_tb;
     bus_flush();
   endtask
 
-  // ---------------------------------------------------------------- resets
+  // resets
 
   // the groups with a reset and the control outputs, as after the power-up reset
   task automatic check_reset_state(string when, bit power_up);
@@ -906,7 +888,7 @@ module dpd_chain_gating_tb;
     check_reset_state(when, 0);
   endtask
 
-  // ---------------------------------------------------------------- report
+  // report
 
   function automatic string pad(string text, int width);
     string padded;
@@ -953,7 +935,7 @@ module dpd_chain_gating_tb;
     $display("");
   endfunction
 
-  // ---------------------------------------------------------------- run
+  // run
 
   initial begin
     int codes[$];
