@@ -354,3 +354,59 @@ proc report_memory_clocks {} {
     }
     return [join $lines \n]
 }
+
+# SLVT cells go back to LVT, those with the most setup slack first, as long as
+# the paths through each keep the margin and the entry update loop its bound;
+# same footprint, so no wire changes
+proc output_slack {pins} {
+    set worst INF
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc recover_slvt {margin} {
+    bound_loop
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] || [regexp {^(FILLER|TAPCELL|DECAP)} $name]
+            || [$inst isDoNotTouch] || [string match spare* [$inst getName]] || [string match clk* [$inst getName]]} {
+            continue
+        }
+        set master [$db findMaster $slower]
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend outputs [sta::db_to_sta_pin $iterm]
+            }
+        }
+        if {$master eq "NULL" || ![llength $outputs]} {
+            continue
+        }
+        set slack [output_slack $outputs]
+        if {$slack eq "INF" || $slack < $margin} {
+            continue
+        }
+        lappend candidates [list $slack $inst $master $outputs]
+    }
+    set swapped 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        lassign $candidate - inst master outputs
+        set faster [$inst getMaster]
+        $inst swapMaster $master
+        if {[output_slack $outputs] < $margin} {
+            $inst swapMaster $faster
+            continue
+        }
+        incr swapped
+    }
+    free_loop
+    puts "slvt cells swapped to lvt $swapped of [llength $candidates]"
+}

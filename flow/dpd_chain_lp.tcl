@@ -24,3 +24,8 @@ set loop_to {*ahead_* *g_entry*.entry*}
 # ended at the margin of 5 ps (b03, +5.3 ps at FF), and flat timing at the
 # top reads hold inside the partition a few ps worse
 set eco_hold_margin 12
+
+# the gated tree is a level deeper, and the setup repair after it took the
+# partition to 37.0% SLVT cells (b04), against 18.2% in release 1.2, so the
+# routed partition's SLVT cells with setup slack to spare go back to LVT
+set slvt_recovery_margin 35

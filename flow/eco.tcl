@@ -27,6 +27,9 @@ proc net_pins {} {
 # hold misses that only the extracted wires show
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
+if {[info exists slvt_recovery_margin]} {
+    recover_slvt $slvt_recovery_margin
+}
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $results/eco_before.timing
 set before [net_pins]
 set existing [dict create]
