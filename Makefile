@@ -292,7 +292,7 @@ $(foreach level,$(LEVELS),bench-$(level)): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-bench/$*
 
 # what CI runs on every landing: each step in turn, then a count
-CI_STEPS := tools-check bench-dpd_chain bench-huila_dpd check-flow check-flow-spare check-own-fast
+CI_STEPS := tools-check bench-dpd_chain bench-huila_dpd check-flow check-flow-spare check-own-fast check-flow-lp
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -1072,3 +1072,10 @@ table-lp:
 	$(LP_MAKE) spare-table
 worst-paths-lp:
 	$(LP_MAKE) worst-paths
+
+# what each landing runs on release 1.3: the gated-clock bench with its
+# failing cases, and sign-off's bench on the patched sources
+.PHONY: check-flow-lp
+check-flow-lp:
+	$(LP_MAKE) check-gated_clocks check-gated_clocks-fails
+	$(SIGNOFF) run signoff/dpd_chain_lp.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-bench/dpd_chain_lp
