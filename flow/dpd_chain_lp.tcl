@@ -29,3 +29,12 @@ set eco_hold_margin 12
 # partition to 37.0% SLVT cells (b04), against 18.2% in release 1.2, so the
 # routed partition's SLVT cells with setup slack to spare go back to LVT
 set slvt_recovery_margin 35
+
+# hold before routing: the gated tree took 1,250 hold buffers at a margin of
+# 20 ps (b10, 922 in release 1.2) and the partition to 54.1% of its core, so
+# placement repairs to 12 ps, as the routed ECO does
+set hold_margin 12
+
+# the routed ECO's hold repair left the history register file's address at
+# +7.4 ps in b11 (RSZ-0064), so such ends take a buffer at the pin
+set eco_hold_pin_buffer BUFx2_ASAP7_75t_L

@@ -41,6 +41,25 @@ remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# ends that the repair leaves under the margin (RSZ-0064) get a buffer of
+# their own at the pin, one round at a time
+if {[info exists eco_hold_pin_buffer]} {
+    for {set round 0} {$round < 4} {incr round} {
+        set ends [find_timing_paths -path_delay min -slack_max [expr {$eco_hold_margin - 0.5}] -group_path_count 20 -endpoint_path_count 1]
+        if {![llength $ends]} {
+            break
+        }
+        foreach end $ends {
+            set pin [get_property $end endpoint]
+            set name [get_full_name $pin]
+            insert_buffer -buffer_cell $eco_hold_pin_buffer -load_pins [get_pins $name] \
+                -buffer_name hold_pin_${round} -net_name hold_pin_net_${round}
+            puts "hold buffer at $name, [format %.1f [get_property $end slack]] ps before"
+        }
+        estimate_parasitics -global_routing
+    }
+}
+
 # only the new cells move
 set locked {}
 foreach inst [$block getInsts] {
