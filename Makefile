@@ -178,7 +178,7 @@ $(foreach level,$(LEVELS),$(eval $(call stream_rules,$(level))))
 
 # layout pictures for the documents, drawn from the streams with KLayout's Python modules
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
-PICTURE_SPARES := $(if $(VARIANT),--highlight 'spare*' '#00A5E0')
+PICTURE_SPARES := $(if $(VARIANT),--highlight 'spare*' '#00A5E0') $(if $(LP),--highlight '*_gate.u_icg' '#F03C14')
 PICTURE_dpd_chain := --lefs $(SRAM_LEFS) --straps M5 M6 --routing M5 M6 $(PICTURE_SPARES)
 PICTURE_huila_dpd := --lefs $(SRAM_LEFS) --straps M7 M8 M9 --routing M5 M6 M7 M8 M9 --width 1500 $(PICTURE_SPARES)
 define picture_rules

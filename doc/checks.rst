@@ -115,6 +115,22 @@ Checks
        metal revision.
      - no difference
      - ``moved_pin.sed`` (one partition pin moved along its edge)
+   * - ``check-gated_clocks``
+     - each clock gate of release 1.3 passes an edge exactly in the cycles
+       in which its SRAM is enabled or its registers are reset, cleared or
+       written (review items P2 and P4), and reset values load through
+       the gates
+     - the simulator runs ``tb/dpd_chain_gating_tb.sv`` on the patched RTL
+       (``make VARIANT=lp BUILD=build/lp``, on the metal revision's sources
+       too): it counts the edges of the 56 gates cycle by cycle against the
+       SRAMs' chip enables and the groups' load conditions and against the
+       specification's table of expected edges, compares the outputs with
+       the reference model, starts from a reset with every latch forced
+       closed and resets the partition during a beam switch and a capture
+     - no edge missing or extra
+     - ``memory_gate_always_on.sed`` (an SRAM gate's enable tied high),
+       ``register_gate_always_off.sed`` (the register block's control gate
+       tied low)
 
 ``checks/verdict.py`` turns a simulation log into the result line, and
 ``checks/extract.tcl`` extracts the parasitics of a routed level from its DEF
@@ -124,7 +140,8 @@ Where they run
 --------------
 
 ``check-own-fast`` holds the checks that take seconds and need no routed
-layout: ``reset_x``, ``scan_shift``, ``slvt_share`` and ``floorplan``. They
+layout: ``reset_x``, ``scan_shift``, ``slvt_share`` and ``floorplan``, and
+``gated_clocks`` in release 1.3's build. They
 suit CI once the flow has placed both levels. ``check-own-slow`` holds
 ``idle_power`` (about 12 minutes), ``flat_timing`` (about 10 minutes),
 ``ir_split`` and ``frozen_layout``, which need routed layouts or the sign-off

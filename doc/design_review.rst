@@ -322,3 +322,75 @@ and ``runs/release_r04.rst``).
      - s16, where the frozen check stopped on its start and every other
        check passed; ``check-frozen_layout`` on m02 (817,342 components and
        476 clock nets equal to the spared top's)
+
+Power recovery
+--------------
+
+The plan for release 1.3 was worked through against the requirements, the
+released RTL, memory models and views, the flow, the Makefile and the
+locked testbenches' file lists. The last column names the runs that cover
+each item (``runs/power_recovery.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - An ICGx1 beside the macro drives its 25 fF clock pin with about
+       200 ps of transition at TT (329 ps at SS), against the 60 ps clock
+       slew limit, and the flow cannot resize a clock gate.
+     - blocks the release
+     - the clock tree stage hangs each SRAM gate two levels above the
+       nearest flop, beside the macro's clock pin, with a BUFx12 between
+       gate and pin (``memory_gate_buffer``); the gating check is timed with
+       it in place
+     - b02 with a BUFx4f gave 62 ps at SS; b12 after routing 23.2 to 24.1 ps
+       at the gate outputs and 27.9 to 29.6 ps at the clock pins at SS, 8.3
+       to 16.9 ps at FF; sign-off's largest clock-pin transition 26.9 ps and
+       the gating checks met (s19)
+   * - P2
+     - A register gate enabled only by its writes stays closed after reset,
+       so the tables' identity entries, the control fields, the capture
+       state and the ``loaded`` flags never take their reset values.
+     - blocks the release
+     - each gate's enable is its group's whole load condition, the reset
+       term included where the group has a reset (specification, section
+       "Clock gating of release 1.3")
+     - ``check-gated_clocks``, which starts from closed latches, resets
+       during a switch and a capture, and counts every edge of the 56 gates;
+       ``check-gated_clocks-fails`` (a gate stuck on, a gate stuck off);
+       ``check-reset_x``; sign-off's bench and gate-level simulation (s19)
+   * - P3
+     - Gates edited into ``rtl/`` change the input of every earlier build,
+       so releases 1.0 to 1.2 no longer rebuild byte for byte.
+     - blocks the release
+     - ``rtl/`` stays at the frozen RTL; make applies the patch to a copy in
+       ``build/lp/src`` with its own design description, and release 1.3's
+       settings are in ``flow/*_lp.tcl``; shared scripts change only under
+       settings that release 1.3 alone sets
+     - open: the release run's byte-for-byte rebuild of releases 1.0 to 1.2
+       has not been made yet
+   * - P4
+     - Tens of gates below the root gate with no balancing spread the tree
+       past the 47 ps port-register skew and eat the partition's hold at FF
+       and the metal trial's margin.
+     - costs margin
+     - the tree builder balances the gated branches; the flow reports each
+       gated sink against the ungated mean after the tree and after routing,
+       repairs hold before routing, and gives ends that the routed ECO leaves
+       under its margin a buffer at the pin
+     - b12: spread +17.2 and -10.9 ps after the tree, +15.8 and -7.9 ps after
+       routing (SS, FF); sign-off hold +14.1 ps and port skew 20.6 ps (s19);
+       metal trial +50.5 ps (v05)
+   * - P5
+     - The history register file has two clock pins, so clock-pin power is
+       17.2 mW, not 14.3 mW.
+     - cosmetic
+     - the plan's breakdown was corrected
+     - none needed; s13's instance rows give 5.66 mW for the history buffer
+       and 2.89 mW for each other SRAM

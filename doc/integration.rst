@@ -609,3 +609,45 @@ since no spare output drives a port. The metal revision's partition views
 are written from its own database; the top's metal stage reads the spared
 top's DEF with the metal partition's views and writes a DEF equal to the
 spared top's, so the top's GDS differs only by the partition's.
+
+Clock gating (release 1.3)
+--------------------------
+
+Release 1.3 is release 1.2's spared design with clock gates in the
+partition, built from the clock-gated RTL (``power/clock_gating.patch`` on a
+copy of release 1.0's RTL) into ``build/lp``: ``make route-lp`` builds the
+base (``dpd_chain_lp``, ``huila_dpd_lp``), ``make eco-lp-metal`` the
+metal-only saturating revision (``dpd_chain_lp_metal``,
+``huila_dpd_lp_metal``), ``make signoff-lp`` signs off all four
+configurations and runs the own checks on both, and ``make handoff-lp``
+writes the views into ``build/lp/handoff``. Function, ports, outlines, pins,
+supply pins and micro-bumps are those of release 1.0, and the top's RTL is
+unchanged.
+
+Power. The partition takes 40.96 mW at TT in the partition bench's workload
+(s19), against 53.93 mW for release 1.2's spared base (s13), and the whole
+design 344.2 mW (s20), against 447.9 mW (s14). Of the saving, 11.0 mW is the clock-pin energy of
+the four SRAMs that are now clocked only when accessed: the SRAM views
+charge 1.345 pJ at every clock edge whatever the chip enable, so the saving
+rests on that figure of the views and is an estimate, as are all SRAM power
+figures. Register gating gives about 1.7 mW more in the flops and 0.5 mW in
+the clock tree. A chip that accesses the set store or the capture memory
+more often than the workload does, for instance with frequent beam switches
+or captures, takes up to 2.9 mW more for each SRAM that is clocked in every
+cycle.
+
+Clocks. Each set-store and capture SRAM is clocked through its own gate and
+a BUFx12 beside the macro's clock pin; the history register file stays on
+the partition's clock. 52 register gates below the root gate clock the table
+entries, the switch and capture state, the register block's control fields
+and set word and the dither LFSR; in shift mode ``scan_en`` opens them, so
+scan is unchanged (18 chains at the top, 2 in the partition). The partition's
+insertion to the mean of its registers is 275 ps at SS (s19), and the
+skew at its port registers 20.6 ps.
+
+The views differ from release 1.2's as follows. The partition's LEF keeps
+release 1.0's outline and pins. Its timing views are written from the
+clock-gated database as before; the clock-tree-path arcs carry the deeper
+tree. The netlists carry 57 ICGx1 cells (the root gate and 56 below it) and
+four BUFx12 at the SRAM clock pins. Gate-level simulation needs the
+ICGx1 model that the testbenches use (``tb/models``).

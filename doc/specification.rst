@@ -112,7 +112,8 @@ The following registers run on the ungated clock: the port input registers of
 ``reg_write``, ``reg_addr`` and ``reg_wdata``, the port output registers of
 ``reg_ack`` and ``reg_rdata``, ``clock_on`` itself, the reset hold counter, the
 previous ``tdd_tx_on`` and the drain counter. Every other register, and every
-SRAM, is on the gated clock.
+SRAM, is on the gated clock. In release 1.3 some of them are on unit clock
+gates below it (section "Clock gating of release 1.3").
 
 The enable is computed from registered terms, so that the gate's enable pin
 has a full cycle less the short root insertion to arrive::
@@ -725,7 +726,9 @@ or later is taken, and one offered earlier is ignored.
 
 Inside the partition ``clock_on`` resets to 1 and is held on through the reset
 and 4 cycles after it, and the registers that carry ``rst_n`` are never gated,
-so every gated register sees the reset (review item R1).
+so every gated register sees the reset (review item R1). In release 1.3 the
+unit clock gates below the root gate carry the reset term in their enables,
+so this still holds.
 
 Minimum reset lengths, derived from the stages that each reset must pass:
 
