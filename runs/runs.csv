@@ -64,3 +64,22 @@ w03,all,timing,24.5,0.0,6.4,-,-,-,worst paths of release 1.2's four layouts (n01
 x04,dpd_chain,final,20.8,0.0,18.7,-,0,-,the metal stage's finish on a scratch copy of m01's routed change with one endpoint listed as a hold miss: one spare BUFx2 connected; 3 nets rerouted without violation; no cell moved (spare_metal)
 f02,huila_dpd,signoff,-,-,-,-,-,-,sign-off's frozen check of huila_dpd_eco (--only frozen) tried again with version 1.6d: it still stops with 'frozen.start is the final layout itself'; the tool row stays
 r04,all,signoff,24.5,0.0,6.4,-,0,-,release run of 1.2 (61fd257) from a clean checkout: release 1.0's four DEFs and 1.1's two equal byte for byte to their releases' and 1.2's four equal to n01 n02 m01 m02; make signoff-spare --release: dpd_chain_spare huila_dpd_spare dpd_chain_metal PASS and huila_dpd_metal FAIL only on the frozen tool row; every own check passes on both revisions (171 min) (release_r04)
+b01,dpd_chain,final,7.4,0.0,16.8,-,0,-,release 1.3 trial with the four SRAM gates alone (BUFx4f at the pin; gate on the leaf buffer's input): 42.99 mW; macros clocked 46 ps after the flops' mean at SS; sign-off --only slack clocks electrical power: electrical fails on a kept sum net driven by a FAx1 with 24 loads (power_recovery)
+b02,dpd_chain,final,7.4,0.0,18.5,-,0,-,SRAM gates two levels up (macros within 21 ps of the mean) and kept sum nets with over 16 loads buffered; BUFx4f gives 62 ps at the macro pins at SS (power_recovery)
+b03,dpd_chain,final,39.5,0.0,5.3,-,0,-,whole clock-gating patch (56 gates) with a BUFx12 at each SRAM pin: 42.06 mW; hold +5.3 ps at FF on the history register file's address (sign-off --only) (power_recovery)
+b04,dpd_chain,final,38.1,0.0,19.0,-,0,5964.8 um2 cells,routed ECO hold margin 12 ps; sign-off s17 PASS at 42.10 mW but 37.0% SLVT in the partition (check-slvt_share); top b05 with its input port buffers kept (haddr[2] lost its buffer in b04) (power_recovery)
+b07,dpd_chain,final,-,-,-,-,0,-,repair_timing -recover_power after the tree (b06 margin 25 ps and b07 10 ps): every move taken back and no cell changed (power_recovery)
+b08,dpd_chain,final,23.3,0.0,19.2,-,0,-,routed SLVT cells swapped to LVT with 35 ps kept: 6.9% SLVT but the entry update loop at 80.0 ps against its 200 ps bound (power_recovery)
+b09,dpd_chain,final,23.3,0.0,19.2,-,0,-,the swap keeps the loop bound but judged only the first output of two-output cells: loop 184.5 ps (power_recovery)
+b10,dpd_chain,final,33.8,0.0,19.0,-,0,-,every output judged: 13134 swaps and 7.3% SLVT with the loop at 217.3 ps; 41.39 mW; 54.1% of the core with 1250 hold buffers before routing (sign-off --only) (power_recovery)
+b11,dpd_chain,final,19.5,0.0,7.4,-,0,-,hold margin 12 ps before routing: 808 hold buffers and 53.6% of the core; the routed ECO's hold repair left the history register file's address at +7.4 ps (RSZ-0064) (power_recovery)
+b12,dpd_chain,final,25.0,0.0,14.1,-,0,5880.4 um2 cells,release 1.3's clock-gated partition: ends left under the ECO margin take a buffer at the pin; sign-off s19 PASS at 40.96 mW; gate spread +15.8/-7.9 ps; 53.6% of the core; 7.5% SLVT (power_recovery)
+b12t,huila_dpd,final,36.9,0.0,16.0,-,0,4128.8 um2 cells,release 1.3's top with b12's views: sign-off s20 PASS at 344.2 mW; drop 1.06% VDD 1.16% VSS; port skew 28.5 ps (power_recovery)
+v05,dpd_chain,final,50.5,0.0,60.1,-,-,-,trial of the metal change on b12 (make trial-lp): saturated paths +50.5 ps and no swap; v02 to v04 on b03 b04 b10 gave +39.7 ps and no swap (power_recovery)
+m04,dpd_chain,final,19.4,0.0,14.6,-,0,-,metal-only saturating revision of b12 (make eco-lp-metal): 152 spares at 3.0 um from their drivers and 332 nets rerouted; top metal stage DEF equal to b12t's (power_recovery)
+c01,all,final,-,-,-,-,-,-,releases 1.0 1.1 and 1.2 rebuilt in the working copy with release 1.3's flow scripts: all ten DEFs equal byte for byte to r04's (power_recovery)
+s17,dpd_chain,signoff,38.1,0.0,19.0,-,0,5964.8 um2 cells,sign-off of b04 (dpd_chain_lp) with --record: SIGNOFF PASS with 28 checks at 42.10 mW; superseded by s19 (power_recovery)
+s19,dpd_chain,signoff,25.0,0.0,14.1,-,0,5880.4 um2 cells,sign-off of b12 (dpd_chain_lp) with --record: SIGNOFF PASS with 28 checks; 40.96 mW; drop 0.54% VDD 0.51% VSS; mutants 100% and 90% (power_recovery)
+s20,huila_dpd,signoff,36.9,0.0,16.0,-,0,4128.8 um2 cells,sign-off of b12t (huila_dpd_lp) with --record and s19 inside: SIGNOFF PASS with 29 checks; 344.2 mW; drop 1.06% VDD 1.16% VSS (power_recovery)
+s21,dpd_chain,signoff,-,-,-,-,0,-,sign-off of m04 (dpd_chain_lp_metal): SIGNOFF FAIL only on equiv with 70 registers of u_apply's multipliers undecided at the time-out; 28 checks passed, frozen included (power_recovery)
+s22,dpd_chain,signoff,25.0,0.0,14.1,-,0,-,sign-off of m04 (dpd_chain_lp_metal) with --record and patience = 3: SIGNOFF FAIL only on equiv with the same 70 registers undecided after 1930 s; frozen passes with no cell added removed moved or resized and 364 nets rerouted; 41.03 mW; pending row dpd_chain_lp_metal:equiv (power_recovery)

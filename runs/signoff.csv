@@ -53,6 +53,42 @@ dpd_chain_eco,setup_slack_ns,0.015219
 dpd_chain_eco,synth_cells,35544
 dpd_chain_eco,timed_endpoints,22715
 dpd_chain_eco,wire_length_um,264239
+dpd_chain_lp,bench_cycles,14979
+dpd_chain_lp,bench_feedback_latency_cycles,8
+dpd_chain_lp,bench_idle_clocked_cycles,0
+dpd_chain_lp,bench_idle_from_ns,421
+dpd_chain_lp,bench_idle_to_ns,6073
+dpd_chain_lp,bench_throughput_pct,100
+dpd_chain_lp,cell_area_um2,5880.39
+dpd_chain_lp,core_area_um2,19488.1
+dpd_chain_lp,die_area_um2,20096.3
+dpd_chain_lp,excepted_endpoints,0
+dpd_chain_lp,exceptions,1
+dpd_chain_lp,hold_slack_ns,0.01412
+dpd_chain_lp,period_ns,0.941176
+dpd_chain_lp,power_mw,40.9569
+dpd_chain_lp,setup_slack_ns,0.02499
+dpd_chain_lp,synth_cells,36713
+dpd_chain_lp,timed_endpoints,22879
+dpd_chain_lp,wire_length_um,259450
+dpd_chain_lp_metal,bench_cycles,14979
+dpd_chain_lp_metal,bench_feedback_latency_cycles,8
+dpd_chain_lp_metal,bench_idle_clocked_cycles,0
+dpd_chain_lp_metal,bench_idle_from_ns,421
+dpd_chain_lp_metal,bench_idle_to_ns,6073
+dpd_chain_lp_metal,bench_throughput_pct,100
+dpd_chain_lp_metal,cell_area_um2,5880.39
+dpd_chain_lp_metal,core_area_um2,19488.1
+dpd_chain_lp_metal,die_area_um2,20096.3
+dpd_chain_lp_metal,excepted_endpoints,0
+dpd_chain_lp_metal,exceptions,1
+dpd_chain_lp_metal,hold_slack_ns,0.01412
+dpd_chain_lp_metal,period_ns,0.941176
+dpd_chain_lp_metal,power_mw,41.0324
+dpd_chain_lp_metal,setup_slack_ns,0.024989
+dpd_chain_lp_metal,synth_cells,36896
+dpd_chain_lp_metal,timed_endpoints,22879
+dpd_chain_lp_metal,wire_length_um,260054
 dpd_chain_metal,bench_cycles,14979
 dpd_chain_metal,bench_feedback_latency_cycles,8
 dpd_chain_metal,bench_idle_clocked_cycles,0
@@ -152,6 +188,27 @@ huila_dpd_eco,setup_slack_ns,0.033042
 huila_dpd_eco,synth_cells,19399
 huila_dpd_eco,timed_endpoints,18955
 huila_dpd_eco,wire_length_um,420908
+huila_dpd_lp,bench_cycles,11275
+huila_dpd_lp,bench_idle_from_ns,343
+huila_dpd_lp,bench_idle_to_ns,3169
+huila_dpd_lp,bench_latency_cycles,11
+huila_dpd_lp,bench_latency_spread_cycles,0
+huila_dpd_lp,bench_throughput_pct,100
+huila_dpd_lp,bench_workload_from_ns,916
+huila_dpd_lp,bench_workload_to_ns,7886
+huila_dpd_lp,cell_area_um2,4128.82
+huila_dpd_lp,core_area_um2,193357
+huila_dpd_lp,die_area_um2,195377
+huila_dpd_lp,excepted_endpoints,590
+huila_dpd_lp,exceptions,7
+huila_dpd_lp,hold_slack_ns,0.01604
+huila_dpd_lp,max_delays_ns,10.9412
+huila_dpd_lp,period_ns,0.941176
+huila_dpd_lp,power_mw,344.231
+huila_dpd_lp,setup_slack_ns,0.036921
+huila_dpd_lp,synth_cells,19388
+huila_dpd_lp,timed_endpoints,18955
+huila_dpd_lp,wire_length_um,418633
 huila_dpd_metal,bench_cycles,11275
 huila_dpd_metal,bench_idle_from_ns,343
 huila_dpd_metal,bench_idle_to_ns,3169
