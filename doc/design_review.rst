@@ -373,8 +373,9 @@ each item (``runs/power_recovery.rst``).
        ``build/lp/src`` with its own design description, and release 1.3's
        settings are in ``flow/*_lp.tcl``; shared scripts change only under
        settings that release 1.3 alone sets
-     - open: the release run's byte-for-byte rebuild of releases 1.0 to 1.2
-       has not been made yet
+     - c01: releases 1.0, 1.1 and 1.2 rebuilt in the working copy with
+       release 1.3's scripts, all ten DEFs equal to r04's byte for byte; the
+       release run from a clean checkout is still open
    * - P4
      - Tens of gates below the root gate with no balancing spread the tree
        past the 47 ps port-register skew and eat the partition's hold at FF

@@ -83,3 +83,5 @@ s19,dpd_chain,signoff,25.0,0.0,14.1,-,0,5880.4 um2 cells,sign-off of b12 (dpd_ch
 s20,huila_dpd,signoff,36.9,0.0,16.0,-,0,4128.8 um2 cells,sign-off of b12t (huila_dpd_lp) with --record and s19 inside: SIGNOFF PASS with 29 checks; 344.2 mW; drop 1.06% VDD 1.16% VSS (power_recovery)
 s21,dpd_chain,signoff,-,-,-,-,0,-,sign-off of m04 (dpd_chain_lp_metal): SIGNOFF FAIL only on equiv with 70 registers of u_apply's multipliers undecided at the time-out; 28 checks passed, frozen included (power_recovery)
 s22,dpd_chain,signoff,25.0,0.0,14.1,-,0,-,sign-off of m04 (dpd_chain_lp_metal) with --record and patience = 3: SIGNOFF FAIL only on equiv with the same 70 registers undecided after 1930 s; frozen passes with no cell added removed moved or resized and 364 nets rerouted; 41.03 mW; pending row dpd_chain_lp_metal:equiv (power_recovery)
+f03,huila_dpd,signoff,-,-,-,-,-,-,sign-off's frozen check of huila_dpd_eco and huila_dpd_metal (--only frozen) tried again with version 1.6d: both still stop with 'frozen.start is the final layout itself'; the tool rows stay (power_recovery)
+s23,huila_dpd,signoff,36.9,0.0,16.0,-,0,4128.8 um2 cells,sign-off of the metal top (huila_dpd_lp_metal) with --record and s22 inside: SIGNOFF FAIL with 28 checks passed; levels fails on s22's verdict and frozen stops on its start (tool row); 344.8 mW; drop 1.06% VDD 1.16% VSS (power_recovery)

@@ -209,6 +209,27 @@ huila_dpd_lp,setup_slack_ns,0.036921
 huila_dpd_lp,synth_cells,19388
 huila_dpd_lp,timed_endpoints,18955
 huila_dpd_lp,wire_length_um,418633
+huila_dpd_lp_metal,bench_cycles,11275
+huila_dpd_lp_metal,bench_idle_from_ns,343
+huila_dpd_lp_metal,bench_idle_to_ns,3169
+huila_dpd_lp_metal,bench_latency_cycles,11
+huila_dpd_lp_metal,bench_latency_spread_cycles,0
+huila_dpd_lp_metal,bench_throughput_pct,100
+huila_dpd_lp_metal,bench_workload_from_ns,916
+huila_dpd_lp_metal,bench_workload_to_ns,7886
+huila_dpd_lp_metal,cell_area_um2,4128.82
+huila_dpd_lp_metal,core_area_um2,193357
+huila_dpd_lp_metal,die_area_um2,195377
+huila_dpd_lp_metal,excepted_endpoints,590
+huila_dpd_lp_metal,exceptions,7
+huila_dpd_lp_metal,hold_slack_ns,0.01604
+huila_dpd_lp_metal,max_delays_ns,10.9412
+huila_dpd_lp_metal,period_ns,0.941176
+huila_dpd_lp_metal,power_mw,344.835
+huila_dpd_lp_metal,setup_slack_ns,0.036921
+huila_dpd_lp_metal,synth_cells,19388
+huila_dpd_lp_metal,timed_endpoints,18955
+huila_dpd_lp_metal,wire_length_um,418633
 huila_dpd_metal,bench_cycles,11275
 huila_dpd_metal,bench_idle_from_ns,343
 huila_dpd_metal,bench_idle_to_ns,3169
