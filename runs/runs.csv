@@ -85,3 +85,4 @@ s21,dpd_chain,signoff,-,-,-,-,0,-,sign-off of m04 (dpd_chain_lp_metal): SIGNOFF 
 s22,dpd_chain,signoff,25.0,0.0,14.1,-,0,-,sign-off of m04 (dpd_chain_lp_metal) with --record and patience = 3: SIGNOFF FAIL only on equiv with the same 70 registers undecided after 1930 s; frozen passes with no cell added removed moved or resized and 364 nets rerouted; 41.03 mW; pending row dpd_chain_lp_metal:equiv (power_recovery)
 f03,huila_dpd,signoff,-,-,-,-,-,-,sign-off's frozen check of huila_dpd_eco and huila_dpd_metal (--only frozen) tried again with version 1.6d: both still stop with 'frozen.start is the final layout itself'; the tool rows stay (power_recovery)
 s23,huila_dpd,signoff,36.9,0.0,16.0,-,0,4128.8 um2 cells,sign-off of the metal top (huila_dpd_lp_metal) with --record and s22 inside: SIGNOFF FAIL with 28 checks passed; levels fails on s22's verdict and frozen stops on its start (tool row); 344.8 mW; drop 1.06% VDD 1.16% VSS (power_recovery)
+w04,all,timing,25.0,0.0,14.1,-,-,-,worst paths of release 1.3's four layouts (b12 b12t m04 with sign-off s19 to s23) by make worst-paths-lp: every worst slack within 10 ps of sign-off (worst_paths_lp)
