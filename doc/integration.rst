@@ -126,7 +126,7 @@ M1, M2   rails along the rows            rails along the rows
 M5       straps every 2.7 um             straps every 5.4 um
 M6       straps every 5.4 um (pins)      straps every 5.4 um
 M7                                       straps every 10.8 um, and one more pair
-                                         75.22 um from each partition's west edge
+                                         over the middle of each partition
 M8, M9                                   1.6 um straps every 6 um, 1 um apart
                                          (M9 straps are the supply pins)
 =======  ==============================  ========================================
@@ -291,12 +291,15 @@ A reset of one domain alone acts as follows:
 * ``dpd_rst_n`` returns every chain and the top's ``dpd_clk`` logic to reset,
   with identity working tables, loaded flag 0 and direction 0. The set store
   and capture memories keep their contents. An AHB access in flight ends with
-  ERROR whether or not its write took effect, and later ones get ERROR until
-  the bridge is ready again.
+  ERROR, or with OKAY if it was answered before the ``hclk`` half saw the
+  reset (up to 4 ``hclk`` cycles after the fall), and whether its write took
+  effect is not defined. Later accesses get ERROR until the bridge is ready
+  again, within 10 ``hclk`` cycles of the later reset release.
 * ``hresetn`` resets the AHB-Lite slave and the bridge's ``hclk`` half, and
   the ``dpd_clk`` domain keeps running. A chain access in flight completes
   and its answer is dropped. AHB accesses get ERROR until the bridge is ready
-  again.
+  again, within 10 ``hclk`` cycles of the later reset release or of the end
+  at the chain of the access that the reset met.
 
 Port budgets
 ------------
@@ -342,8 +345,9 @@ off with +11.6 ps of setup and +17.8 ps of hold slack (p10), and the ECO
 partition with +15.2 ps and +15.3 ps (e03).
 
 A new host must also give the partition what its sign-off assumed. VDD and
-VSS must be fed where M7 straps every 10.8 um, and the pair at 75.22 um from
-its west edge, cross its M6 straps (350 points a rail, p10). M1 to M6 must
+VSS must be fed where M7 straps every 10.8 um, and one more pair over its
+middle (VDD 73.04 to 73.08 um and VSS 74.06 to 74.11 um from its west edge),
+cross its M6 straps (350 points a rail, p10). M1 to M6 must
 stay clear over its outline, and its clock pin must be a leaf of the host's
 tree, balanced to the insertion of the partition's views.
 

@@ -116,10 +116,14 @@ as a zero sample for the memory tap. The predistorted sample leaves on
 are 0 in cycles where ``dout_valid`` is 0.
 
 ``tdd_tx_on[c]`` must rise at least 16 cycles before the first sample of a
-slot. A sample offered while the chain's clock is stopped is lost. Feedback
-for a chain must arrive within ``D + 32`` cycles of its slot's last sample or
-of the fall of ``tdd_tx_on[c]``, whichever is later, because the chain's clock
-stops after that.
+slot. Samples are offered only in a slot: from 16 cycles after
+``tdd_tx_on[c]`` rises, and after it falls only within ``D + 32`` cycles of
+the fall or of the previous sample. A sample offered outside a slot is lost,
+or is held in the top's gated input register until the chain's clock runs
+again and then leaves outside the 11-cycle latency. Feedback trains the chain
+only when it reaches ``fb_*`` within ``D + 23`` cycles of the later of its
+slot's last sample at ``din_*`` and the first cycle in which ``tdd_tx_on[c]``
+is 0, because the chain's clock stops after that.
 
 Feedback
 --------
@@ -150,8 +154,9 @@ AHB-Lite
 --------
 
 The slave accepts single transfers and bursts, each beat as a single 32-bit
-access. ``hburst`` and ``hprot`` are ignored. ``hreadyout`` is 1 in reset and
-while idle. An accepted NONSEQ or SEQ transfer holds ``hreadyout`` at 0 in its
+access. ``hburst`` and ``hprot`` are ignored. ``hreadyout`` is 1 from the fourth
+``hclk`` edge after ``hresetn`` falls until the slave leaves reset, and while
+idle. An accepted NONSEQ or SEQ transfer holds ``hreadyout`` at 0 in its
 data phase until the access completes in the ``dpd_clk`` domain, then answers
 OKAY with ``hrdata`` for a read. IDLE and BUSY transfers get a zero-wait OKAY.
 
@@ -326,7 +331,13 @@ Where requests meet
    * - ``hresetn`` during a chain access
      - the access completes at the chain; its answer is dropped
    * - ``dpd_rst_n`` during an AHB access
-     - the access ends with ERROR; whether a write took effect is not defined
+     - the access ends with ERROR, or with OKAY if it was answered before the
+       ``hclk`` half saw the reset (up to 4 ``hclk`` cycles after the fall);
+       whether a write took effect is not defined
+   * - host write to ``FB_ROUTE``, ``FIR_COEF`` or ``FB_GAIN`` while a stream
+       carries feedback
+     - takes effect at one edge inside the access; samples then inside the
+       router may be filtered and routed with old and new values mixed
    * - both streams assigned to one chain
      - stream 0 feeds it, stream 1 is ignored
 
@@ -356,3 +367,5 @@ cycles, whichever is longer; that of ``hresetn`` is 4 ``hclk`` cycles.
 Samples and beam transfers are accepted from the first cycle in which
 ``beam_ready`` is 1 after the reset, and anything offered earlier is ignored.
 AHB accesses are answered OKAY once the bridge is ready, and ERROR before.
+The bridge is ready within 10 ``hclk`` cycles of the later reset release, or
+of the end at the chain of an access that ``hresetn`` met.

@@ -855,7 +855,8 @@ whole current through 45 supply bars 8.4 um long, and each bar must meet three
 straps. The SRAMs' M4 bars join the M5 straps above them. At the top, M7
 straps every 10.8 um cross the partitions and meet their M6 straps, under an
 M8 and M9 mesh of 1.6 um straps every 6 um. One more M7 pair crosses the
-middle of each partition, 75.22 um from its west edge, where the register
+middle of each partition, its VDD strap 73.04 to 73.08 um from the
+partition's west edge (VSS 74.06 to 74.11 um), where the register
 file lies and most of the partition's current enters its M6 straps. The mesh is fed by micro-bumps on
 a 30 um checkerboard, VDD and VSS alternating, each a 16 um pad over the M9
 straps of its rail. The static drop of 3% is shared as 1% inside the
