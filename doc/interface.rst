@@ -295,8 +295,8 @@ rises 2 cycles after ``reg_req`` for a register (3 if the partition clock was
 stopped), one cycle later for a read of the set store or the capture memory,
 and two cycles later for a set store write (read, merge, write back). A write
 takes effect at the end of the cycle before ``reg_ack`` rises. Set store
-accesses wait while a beam switch is in progress, and capture memory reads
-while a capture is. Writes to read-only offsets are acknowledged and ignored,
+accesses wait from the cycle in which a beam switch starts until it ends, and
+capture memory reads while a capture is active. Writes to read-only offsets are acknowledged and ignored,
 and ``reg_rdata`` is 0 for a write.
 
 Where requests meet

@@ -153,6 +153,7 @@ module dpd_chain
     .capture_done      (capture_done),
     .loaded            (loaded),
     .busy              (busy),
+    .switch_q          (switch_q),
     .direction         (direction),
     .host_entry        (host_entry),
     .host_value        (host_value),

@@ -24,6 +24,7 @@ module dpd_regs
   input  logic                                 capture_done,
   input  logic                                 loaded,
   input  logic                                 busy,
+  input  logic                                 switch_q,
   input  logic [DIRECTION_WIDTH-1:0]           direction,
 
   output logic [BIN_WIDTH-1:0]                 host_entry,
@@ -88,10 +89,12 @@ module dpd_regs
   assign is_set = addr_q[11];
 
   // access sequence
-  // Set store accesses wait while a switch runs and start again from the
-  // read once it ends, so one that a switch interrupts has no effect.
+  // Set store accesses wait from a switch's start cycle to its end and start
+  // again from the read, so one that a switch interrupts has no effect. The
+  // start cycle counts because the loaded flag is sampled there for the
+  // write-back while the bank ports still belong to the host.
   assign outstanding = req_q & !reg_ack;
-  assign stall = (is_set & busy) | (is_capture_memory & !write_q & capture_active);
+  assign stall = (is_set & (switch_q | busy)) | (is_capture_memory & !write_q & capture_active);
   assign act = outstanding & clock_on & !stall;
 
   always_comb begin

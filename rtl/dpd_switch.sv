@@ -142,8 +142,7 @@ module dpd_switch
     end
   end
 
-  // The loaded flag is taken as it stood in the start cycle, so the switch
-  // still writes back when a host write clears the flag at its start edge.
+  // target and write-back, taken at the start
   always_ff @(posedge clk) begin
     if (start) begin
       new_direction <= beam_dir_q;

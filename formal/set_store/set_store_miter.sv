@@ -58,7 +58,7 @@ module set_store_miter
   `define SET_STORE_PORTS(n) \
     .reg_ack (reg_ack[n]), .reg_rdata (reg_rdata[n]), .req_q (req_q[n]), .adapt_en (adapt_en[n]), \
     .mu (mu[n]), .delay (delay[n]), .delay_write (delay_write[n]), .capture_start (capture_start[n]), \
-    .capture_active, .capture_done, .loaded (loaded[n]), .busy (busy[n]), .direction (direction[n]), \
+    .capture_active, .capture_done, .loaded (loaded[n]), .busy (busy[n]), .switch_q, .direction (direction[n]), \
     .host_entry (host_entry[n]), .host_value, .capture_read (capture_read[n]), \
     .capture_pair (capture_pair[n]), .capture_read_data, .set_enable (set_enable[n]), \
     .set_write (set_write[n]), .set_bank (set_bank[n]), .set_row (set_row[n]), \
