@@ -292,7 +292,7 @@ $(foreach level,$(LEVELS),bench-$(level)): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-bench/$*
 
 # what CI runs on every landing: each step in turn, then a count
-CI_STEPS := tools-check bench-dpd_chain bench-huila_dpd check-flow check-flow-spare check-own-fast check-flow-lp
+CI_STEPS := tools-check bench-dpd_chain bench-huila_dpd check-flow check-flow-spare check-own-fast check-flow-lp check-switch
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -361,6 +361,30 @@ check-gated_clocks-fails: $(RTL_dpd_chain)
 			echo "FAIL gated_clocks-fails: $$case passed"; exit 1; fi; \
 		echo "PASS gated_clocks-fails: $$case rejected"; \
 	done
+
+# a set store write whose steps meet the start cycle of a beam switch reads
+# back as written (VARIANT=lp BUILD=build/lp runs it on the clock-gated sources)
+SWITCH_START_MODEL ?= $(SOURCES)model/dpd_model_pkg.sv
+SWITCH_START_BENCH = $(SWITCH_START_MODEL) tb/dpd_chain_switch_start_tb.sv
+SWITCH_START_LOG = $(CHECKS_DIR)/switch_start/$(CONFIG_dpd_chain).log
+.PHONY: check-switch_start check-switch_start-fails
+check-switch_start: $(RTL_dpd_chain)
+	@mkdir -p $(CHECKS_DIR)/switch_start
+	@status=0; $(call simulate,dpd_chain_switch_start_tb,$(CELL_MODEL_ICG) $(SRAM_MODELS) $(RTL_dpd_chain) $(SWITCH_START_BENCH),$(SWITCH_START_LOG),300) || status=$$?; \
+	$(PYTHON) checks/verdict.py switch_start $(SWITCH_START_LOG) $$status
+
+# a stall that lets the host write in the start cycle must fail it with the write lost
+check-switch_start-fails: $(RTL_dpd_chain)
+	@dir=$(CHECKS_DIR)/cases/set_access_in_start_cycle; mkdir -p $$dir; \
+	source=$(RESET_SOURCES)rtl/dpd_regs.sv; files="$(RTL_dpd_chain)"; \
+	sed -f tests/cases/set_access_in_start_cycle.sed $$source > $$dir/dpd_regs.sv; \
+	cmp -s $$source $$dir/dpd_regs.sv && { echo "FAIL switch_start-fails: set_access_in_start_cycle changed nothing"; exit 1; }; \
+	if $(MAKE) --no-print-directory check-switch_start RTL_dpd_chain="$${files/$$source/$$dir/dpd_regs.sv}" CHECKS_DIR=$$dir; then \
+		echo "FAIL switch_start-fails: set_access_in_start_cycle passed"; exit 1; fi; \
+	grep -qE '^FAIL switch_start: .* written [0-9a-f]+, read [0-9a-f]+$$' $$dir/switch_start/$(CONFIG_dpd_chain).log \
+		|| { echo "FAIL switch_start-fails: set_access_in_start_cycle failed without a lost write, see $$dir/switch_start"; exit 1; }; \
+	echo "PASS switch_start-fails: set_access_in_start_cycle rejected"
+
 # scan shift through every chain of the stitched netlists, the routed one where it exists
 CELL_MODEL_LIBS := $(call cell_libs,TT)
 # the layouts that the own checks judge: the build's own, or the metal revision's (LAYOUT=$(METAL))
@@ -666,6 +690,12 @@ $(ECO)/src/applied: $(ECO)/src.sum $(if $(LP),$(SOURCES)applied)
 		sed -E 's#"(rtl|model|tb|macros)/#"$(ECO)/src/\1/#' designs/$$level.json > $(ECO)/designs/$$level.json; \
 	done
 	@touch $@
+
+# the switch start bench on the saturating copy
+.PHONY: check-switch_start-saturating
+check-switch_start-saturating: $(ECO)/src/applied
+	@$(MAKE) --no-print-directory check-switch_start RTL_dpd_chain="$(addprefix $(ECO)/src/,$(RTL_FILES_dpd_chain))" \
+		SWITCH_START_MODEL=$(ECO)/src/model/dpd_model_pkg.sv CHECKS_DIR=$(CHECKS_DIR)/saturating
 
 $(ECO)/dpd_chain/synth.v: $(ECO)/src/applied tools/synth.tcl constraints/dpd_chain.func.sdc $(CONSTRAINTS_dpd_chain)
 	@echo "dpd_chain: synthesis of the ECO sources"
@@ -1079,3 +1109,9 @@ worst-paths-lp:
 check-flow-lp:
 	$(LP_MAKE) check-gated_clocks check-gated_clocks-fails
 	$(SIGNOFF) run signoff/dpd_chain_lp.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-bench/dpd_chain_lp
+
+# what each landing runs on the set store against the start of a beam switch:
+# the base, failing and saturating sources, and the clock-gated ones
+.PHONY: check-switch
+check-switch: check-switch_start check-switch_start-fails check-switch_start-saturating
+	$(LP_MAKE) check-switch_start

@@ -366,9 +366,9 @@ module dpd_chain_gating_tb;
                     || (commit_write && applied.reg_addr == ADDR_CAPTURE && applied.reg_wdata[0]);
     // control registers: reset, a write to CTRL or DELAY taking effect
     load[G_CONTROL] = rst || (commit_write && (applied.reg_addr == ADDR_CTRL || applied.reg_addr == ADDR_DELAY));
-    // the set word: the cycle after the read of a host write, unless a switch holds the access
+    // the set word: the cycle after the read of a host write, unless a switch starts or runs in it
     for (int h = 0; h < 2; h++)
-      load[G_SET_WORD + h] = host_read_for_write_prev && !busy;
+      load[G_SET_WORD + h] = host_read_for_write_prev && !model.switch_q && !busy;
     // dither LFSR: reset, F5 holds a valid update
     load[G_LFSR] = rst || (known && model.fb_stage[4].valid);
   endfunction
@@ -444,8 +444,9 @@ module dpd_chain_gating_tb;
       window_reset_cycles++;
 
     // a host read of the set store for a write, seen at the bank's chip enable
+    // (none in the start cycle of a switch or while it runs)
     host_read = 0;
-    if (clocked && !model.busy && bus_state == BUS_REQ && set_access(bus_current)) begin
+    if (clocked && !model.busy && !model.switch_q && bus_state == BUS_REQ && set_access(bus_current)) begin
       bank = bus_current.addr[5];
       if (ce_before[bank] === 1'b1 && we_before[bank] === 1'b0) begin
         host_read = 1;

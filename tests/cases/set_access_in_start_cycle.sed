@@ -1,0 +1,1 @@
+/^  assign stall = /s/(is_set & (switch_q | busy))/(is_set \& busy)/
