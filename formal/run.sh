@@ -71,7 +71,7 @@ run_proof() {
   local describe="$engine, ${mode}${depth:+ depth $depth}"
 
   local start=$SECONDS rc=0
-  (cd "$work" && timeout 330 sby -f "$name.sby" > sby.log 2>&1) || rc=$?
+  (cd "$work" && timeout 900 sby -f "$name.sby" > sby.log 2>&1) || rc=$?
   local elapsed=$((SECONDS - start))
   local done_line
   done_line=$(grep -o 'DONE ([A-Z]*' "$work/sby.log" | tail -1 | sed 's/DONE (//' || true)

@@ -113,3 +113,11 @@ These figures come from a run of ``formal/run.sh`` at commit 00ed2b9. The
 cut ties ``scan_en`` to 0, so scan shift is not covered, and the cut is
 argued by hand in ``Mutant proofs``, section Set store cut, rather than
 checked against the full banks.
+
+After the set store mend (4156dba, which adds ``switch_q`` to the stall of
+``dpd_regs``), a run of ``formal/run.sh`` with a layout sign-off beside it
+left survivor 6 undecided at the former 330 s limit, with its base case at
+step 13. Under the same load the proof took 434 s on the mended RTL and
+385 s on the RTL before the mend, so the limit was raised to 900 s. With
+it, ``formal/run.sh`` proves all three survivors again (6 in 437 s, 95 in
+253 s), and ``--failing`` refutes every variant (``Mutant proofs``, section Results).
