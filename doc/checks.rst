@@ -131,6 +131,23 @@ Checks
      - ``memory_gate_always_on.sed`` (an SRAM gate's enable tied high),
        ``register_gate_always_off.sed`` (the register block's control gate
        tied low)
+   * - ``check-switch_start``
+     - a host set store write whose steps meet the start cycle of a beam
+       switch acts after the switch and reads back as written, and the next
+       switch then makes no write-back (specification, section "Set store
+       and beam switch")
+     - the simulator runs ``tb/dpd_chain_switch_start_tb.sv`` on the build's
+       sources, on the saturating sources (``check-switch_start-saturating``)
+       and on release 1.3's (``make VARIANT=lp BUILD=build/lp``): 72 writes
+       to sets ``a`` and ``a + 1`` of the loaded direction against a switch
+       starting from 3 cycles before the word read to 2 cycles after
+       ``reg_ack``, with every entry of both sets checked against the
+       write-back formula, STATUS and the acknowledge time. The partition
+       clock runs throughout, so a request that wakes a stopped clock is not
+       swept.
+     - every entry as expected
+     - ``set_access_in_start_cycle.sed`` (the stall without ``switch_q``),
+       which must fail with a lost write
 
 ``checks/verdict.py`` turns a simulation log into the result line, and
 ``checks/extract.tcl`` extracts the parasitics of a routed level from its DEF

@@ -83,8 +83,11 @@ The last column names the bench run (``+test=NAME`` of ``dpd_chain_tb`` or
      - The first switch after reset writes the identity table over
        calibrated set 0.
      - moderate
-     - a loaded flag gates the write-back.
-     - ``dpd_chain_tb`` switch
+     - a loaded flag gates the write-back, and host set store accesses
+       wait from the start cycle of a switch, so a host write to a set of
+       the current direction clears the flag before any later switch
+       samples it.
+     - ``dpd_chain_tb`` switch, ``check-switch_start``
    * - R11
      - With 70% of the period outside, the partition keeps 254 ps for its
        clock insertion of 200 to 270 ps and its clock-to-output.
