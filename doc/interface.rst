@@ -296,8 +296,8 @@ stopped), one cycle later for a read of the set store or the capture memory,
 and two cycles later for a set store write (read, merge, write back). A write
 takes effect at the end of the cycle before ``reg_ack`` rises. Set store
 accesses wait from the cycle in which a beam switch starts until it ends, and
-capture memory reads while a capture is active. Writes to read-only offsets are acknowledged and ignored,
-and ``reg_rdata`` is 0 for a write.
+capture memory reads while a capture is active. Writes to read-only offsets
+are acknowledged and ignored, and ``reg_rdata`` is 0 for a write.
 
 Where requests meet
 -------------------
@@ -307,7 +307,8 @@ Where requests meet
 
    * - case
      - outcome
-   * - host access to the set store during a beam switch
+   * - host access to the set store from the start cycle of a beam switch
+       to its end
      - the access waits until the switch ends; one that had started is made
        again, so it acts after the switch
    * - host write to a set bracketing the current direction

@@ -676,8 +676,8 @@ clears it too, so a calibrated set is never overwritten by an unloaded table
 Host access to the set store waits in every clocked cycle in which
 ``switch_q`` or ``busy`` is 1, the start cycle of a switch included. An access
 that is in progress when a switch starts is abandoned without effect and made
-again after the switch, so every host access to the set store is ordered after a switch
-that overlaps it. A host write to one entry reads the word, replaces the entry
+again after the switch, so every host access to the set store is ordered
+after a switch that overlaps it. A host write to one entry reads the word, replaces the entry
 and writes the word back.
 
 Capture
