@@ -706,6 +706,15 @@ $(ECO)/dpd_chain/synth.v: $(ECO)/src/applied tools/synth.tcl constraints/dpd_cha
 	SYNTH_SDC=constraints/dpd_chain.func.sdc \
 	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
+# the saturating revision's reference for equivalence: the base's synthesized
+# netlist with the saturation inserted cell for cell as the layout changes insert
+# it, since a synthesis of the patched sources maps u_apply's multipliers apart
+# from the base's cells that both revisions keep
+$(ECO)/dpd_chain/reference.v: $(BUILD)/dpd_chain/synth.v eco/reference.tcl flow/common.tcl flow/dpd_chain.tcl $(LIBS_dpd_chain) $(LEFS_dpd_chain)
+	@echo "dpd_chain: reference netlist of the saturating revision"
+	@mkdir -p $(@D)
+	@$(call PNR_ENV,dpd_chain) RESULTS=$(@D) OUTPUT=$@ $(PNR) eco/reference.tcl > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
+
 $(ECO)/dpd_chain/eco.sum: $(BUILD)/dpd_chain/final.odb eco/saturating_accumulate.tcl eco/finish.tcl flow/common.tcl flow/dpd_chain.tcl \
 		constraints/dpd_chain.func.sdc $(CONSTRAINTS_dpd_chain) $(LIBS_dpd_chain) $(LEFS_dpd_chain) $(FAST_LIBS_dpd_chain) FORCE
 	$(call stamp,eco $(THREADS))
@@ -761,7 +770,7 @@ $(ECO)/huila_dpd/final.gds: $(ECO)/huila_dpd/final.odb $(ECO)/dpd_chain/final.gd
 	$(call stream_def,$(ECO)/huila_dpd,huila_dpd,$(ECO_BLOCK_LEF),$(ECO)/dpd_chain/final.gds)
 
 .PHONY: eco
-eco: $(ECO)/dpd_chain/final.gds $(ECO)/dpd_chain/abstract/dpd_chain.lib $(ECO)/huila_dpd/final.gds
+eco: $(ECO)/dpd_chain/final.gds $(ECO)/dpd_chain/abstract/dpd_chain.lib $(ECO)/huila_dpd/final.gds $(ECO)/dpd_chain/reference.v
 
 # the ECO revision: the changed partition's layout, netlist, parasitics and
 # views, and the top's GDS with it; the constraints are the base revision's
@@ -987,7 +996,7 @@ $(METAL)/huila_dpd/final.gds: $(METAL)/huila_dpd/final.odb $(METAL)/dpd_chain/fi
 	$(call stream_def,$(METAL)/huila_dpd,huila_dpd,$(METAL_BLOCK_LEF),$(METAL)/dpd_chain/final.gds)
 
 .PHONY: metal
-metal: $(METAL)/dpd_chain/final.gds $(METAL)/dpd_chain/abstract/dpd_chain.lib $(METAL)/huila_dpd/final.gds $(ECO)/dpd_chain/synth.v
+metal: $(METAL)/dpd_chain/final.gds $(METAL)/dpd_chain/abstract/dpd_chain.lib $(METAL)/huila_dpd/final.gds $(ECO)/dpd_chain/synth.v $(ECO)/dpd_chain/reference.v
 
 # sign-off of the spared base and the metal revision, then the own checks on both;
 # each partition is judged before the top that reads its GDS

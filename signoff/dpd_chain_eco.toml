@@ -2,7 +2,7 @@ include = ["signoff/dpd_chain.limits.toml", "signoff/dpd_chain.common.toml"]
 design = "build/eco/designs/dpd_chain.json"
 
 [files]
-synth = "build/eco/dpd_chain/synth.v"
+synth = "build/eco/dpd_chain/reference.v"
 def = "build/eco/dpd_chain/final.def"
 gds = "build/eco/dpd_chain/final.gds"
 

@@ -2,7 +2,7 @@ include = ["signoff/dpd_chain_lp.limits.toml", "signoff/dpd_chain.common.toml"]
 design = "build/lp/eco/designs/dpd_chain.json"
 
 [files]
-synth = "build/lp/eco/dpd_chain/synth.v"
+synth = "build/lp/eco/dpd_chain/reference.v"
 def = "build/lp/metal/dpd_chain/final.def"
 gds = "build/lp/metal/dpd_chain/final.gds"
 

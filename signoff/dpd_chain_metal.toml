@@ -2,7 +2,7 @@ include = ["signoff/dpd_chain.limits.toml", "signoff/dpd_chain.common.toml"]
 design = "build/spare/eco/designs/dpd_chain.json"
 
 [files]
-synth = "build/spare/eco/dpd_chain/synth.v"
+synth = "build/spare/eco/dpd_chain/reference.v"
 def = "build/spare/metal/dpd_chain/final.def"
 gds = "build/spare/metal/dpd_chain/final.gds"
 
