@@ -31,11 +31,11 @@ CONFIG_dpd_chain := dpd_chain$(TAG:%=_%)
 CONFIG_huila_dpd := huila_dpd$(TAG:%=_%)
 FUNC_SDC_dpd_chain := constraints/dpd_chain$(GRADE:%=_%).func.sdc
 FUNC_SDC_huila_dpd := constraints/huila_dpd$(GRADE:%=_%).func.sdc
-GRADE_SETTINGS_dpd_chain := $(TAG:%=flow/dpd_chain_%.tcl)
-GRADE_SETTINGS_huila_dpd := $(TAG:%=flow/huila_dpd_%.tcl)
+GRADE_SETTINGS_dpd_chain := $(if $(TAG),flow/dpd_chain_$(TAG).tcl,flow/dpd_chain_base.tcl)
+GRADE_SETTINGS_huila_dpd := $(if $(TAG),flow/huila_dpd_$(TAG).tcl,flow/huila_dpd_base.tcl)
 SWAPS := flow/dpd_chain_$(VARIANT).swaps
-GRADE_INPUTS_dpd_chain := $(if $(TAG),flow/dpd_chain.pins) $(if $(VARIANT),flow/spares.tcl $(SWAPS)) $(if $(LP),flow/dpd_chain_spare.tcl)
-GRADE_INPUTS_huila_dpd := $(if $(TAG),flow/huila_dpd.pins) $(if $(VARIANT),flow/spares.tcl) $(if $(LP),flow/huila_dpd_spare.tcl)
+GRADE_INPUTS_dpd_chain := flow/dpd_chain.pins $(if $(VARIANT),flow/spares.tcl $(SWAPS)) $(if $(LP),flow/dpd_chain_spare.tcl)
+GRADE_INPUTS_huila_dpd := flow/huila_dpd.pins $(if $(VARIANT),flow/spares.tcl) $(if $(LP),flow/huila_dpd_spare.tcl)
 SIGNOFF_DIR ?= build/signoff
 METAL := $(BUILD)/metal
 

@@ -31,12 +31,13 @@ proc net_pins {} {
 }
 
 # the sums keep their names through synthesis and repair, though repair may
-# remap the gate that drives one
+# remap the gate that drives one, and the layout marks them dont-touch
 proc sum_net {name} {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} {
         error "no net $name"
     }
+    $net setDoNotTouch 0
     return $net
 }
 
