@@ -1010,8 +1010,11 @@ signoff-variant: route-dpd_chain route-huila_dpd metal
 	$(MAKE) --no-print-directory check-own check-own-metal || status=1; \
 	exit $$status
 
+# the sub-make names the saturating sources for the simulations alone: with no
+# layout prerequisite of its own, it can never rebuild a base from them
 check-own-metal: metal
 	$(MAKE) --no-print-directory check-own LAYOUT=$(METAL) CHECKS_DIR=$(BUILD)/checks-metal \
+		FROZEN_BUILT= FROZEN_REVISION=$(METAL)/huila_dpd/final.def \
 		RTL_dpd_chain="$(addprefix $(ECO)/src/,$(RTL_FILES_dpd_chain))" RTL_huila_dpd="$(addprefix $(ECO)/src/,$(RTL_FILES_huila_dpd))" \
 		GATING_MODEL=$(ECO)/src/model/dpd_model_pkg.sv RESET_SOURCES=$(ECO)/src/ \
 		IR_REPORT_dpd_chain=$(SIGNOFF_DIR)/$(METAL_CONFIG_dpd_chain)/report.json IR_REPORT_huila_dpd=$(SIGNOFF_DIR)/$(METAL_CONFIG_huila_dpd)/report.json
