@@ -619,7 +619,7 @@ Clock gating (release 1.3)
 
 Release 1.3 is release 1.2's spared design with clock gates in the
 partition, built from the clock-gated RTL (``power/clock_gating.patch`` on a
-copy of release 1.0's RTL) into ``build/lp``: ``make route-lp`` builds the
+copy of the base revision's RTL) into ``build/lp``: ``make route-lp`` builds the
 base (``dpd_chain_lp``, ``huila_dpd_lp``), ``make eco-lp-metal`` the
 metal-only saturating revision (``dpd_chain_lp_metal``,
 ``huila_dpd_lp_metal``), ``make signoff-lp`` signs off all four

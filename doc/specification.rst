@@ -933,15 +933,17 @@ before the base revision's sign-off. Commit ``4a23605`` corrects the history
 read, which judged freshness with the age of the cycle after the one that the
 rule names and so trained on one sample after every clear. Commit ``957feab``
 keeps the four accumulate sums of each tap as named nets for the
-saturating-accumulate ECO, which changes no function. The RTL is frozen at
-``957feab``.
+saturating-accumulate ECO, which changes no function. Releases 1.0 to 1.2
+were built from ``957feab``. The RTL is frozen at ``4156dba``, which holds
+host set store accesses in the start cycle of a beam switch (section "Set
+store and beam switch"), and every level was laid out again from it.
 
 The outline stays at the size derived at the first freeze, and the flow holds
 the partition core at 144.936 x 134.460 um whatever the netlist's area. The
 limits bound ``die_area_um2`` at 20,100 um2 for ``dpd_chain`` and 195,400 um2
 for ``huila_dpd``, just above the derived 20,096 um2 and 195,377 um2, and the
-ECO configurations are held to the same bounds. From here on a functional change is made as an ECO on the
-routed database, with its RTL change as a patch. The saturating accumulate is
+ECO configurations are held to the same bounds. Other functional changes are
+made as an ECO on the routed database, with the RTL change as a patch. The saturating accumulate is
 the first such ECO.
 
 Saturating accumulate
@@ -1084,7 +1086,7 @@ Spare cells and the metal-only revision
 Release 1.2 carries spare cells at both levels, so that the saturating
 accumulate can be made from the base layers of the spared base by a change of
 metal and via layers only, and both revisions share those base layers. It is
-built from release 1.0's RTL, model and testbenches at 1.0625 GHz, keeps
+built from the base revision's RTL, model and testbenches at 1.0625 GHz, keeps
 release 1.0's outlines, pins, supply pins and micro-bumps, and meets every
 target of release 1.0. The speed grade carries no spares.
 

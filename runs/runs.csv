@@ -86,3 +86,28 @@ s22,dpd_chain,signoff,25.0,0.0,14.1,-,0,-,sign-off of m04 (dpd_chain_lp_metal) w
 f03,huila_dpd,signoff,-,-,-,-,-,-,sign-off's frozen check of huila_dpd_eco and huila_dpd_metal (--only frozen) tried again with version 1.6d: both still stop with 'frozen.start is the final layout itself'; the tool rows stay (power_recovery)
 s23,huila_dpd,signoff,36.9,0.0,16.0,-,0,4128.8 um2 cells,sign-off of the metal top (huila_dpd_lp_metal) with --record and s22 inside: SIGNOFF FAIL with 28 checks passed; levels fails on s22's verdict and frozen stops on its start (tool row); 344.8 mW; drop 1.06% VDD 1.16% VSS (power_recovery)
 w04,all,timing,25.0,0.0,14.1,-,-,-,worst paths of release 1.3's four layouts (b12 b12t m04 with sign-off s19 to s23) by make worst-paths-lp: every worst slack within 10 ps of sign-off (worst_paths_lp)
+k01,dpd_chain,final,20.8,0.0,19.0,-,0,-,spared partition from the mended RTL of 4156dba (make route-spare); loop slack 219.7 ps (set_store_switch)
+k01,huila_dpd,final,26.4,0.0,18.9,-,0,-,spared top on k01 (set_store_switch)
+k02,dpd_chain,final,20.8,0.0,19.0,-,0,-,trial on k01 with no swap and metal revision (make trial-spare eco-metal): 152 spares used; 332 nets rerouted; saturated paths +59.3 ps setup and +66.4 ps hold; no hold buffer (set_store_switch)
+k03,dpd_chain,final,3.7,0.0,18.4,-,0,-,speed grade from the mended RTL (make route-1125); loop slack 62.6 ps (set_store_switch)
+k03,huila_dpd,final,-15.6,-21.7,15.4,-,0,-,grade top on k03: dout paths from u_spine3 through hold buffers; sign-off's slack and clocks checks in a scratch run gave +19.4 ps and +10.1 ps with port skew in its limit (set_store_switch)
+k04,dpd_chain,final,18.2,0.0,19.4,-,0,-,release 1.0's base from the mended RTL with its own settings: pins placed anew by the netlist; check-drop_in of the spared base against it found 126 partition and 683 top differences (set_store_switch)
+k04,huila_dpd,final,23.2,0.0,18.4,-,0,-,top on k04 (set_store_switch)
+k05,dpd_chain,final,16.9,0.0,18.9,-,0,-,all-layer ECO on k04: 152 cells added and 100 swapped to SLVT; superseded with k04 (set_store_switch)
+k06,dpd_chain,final,13.8,0.0,17.8,-,0,-,release 1.0's base with pins from release 1.0's list; the all-layer ECO then stopped on 'no net g_tap[0].u_table.sum_lo[12]' merged by repair into a buffer's output (set_store_switch)
+k07,dpd_chain,final,7.5,0.0,18.0,-,0,-,release 1.0's base with release 1.0's pins and the sum nets dont-touch from the floorplan; loop slack 204.6 ps (set_store_switch)
+k07,huila_dpd,final,12.6,0.0,19.0,-,0,-,top on k07 (set_store_switch)
+k08,dpd_chain,final,11.2,0.0,18.0,-,0,-,all-layer ECO on k07: 152 cells added and 116 swapped to SLVT; saturated paths +81.5 ps (set_store_switch)
+s24,dpd_chain,signoff,26.1,0.0,18.4,-,0,5789.2 um2 cells,sign-off of k01 (dpd_chain_spare) with --record: SIGNOFF PASS with 28 checks; 54.2 mW; drop 0.54% VDD 0.51% VSS; port skew 11.8 ps (set_store_switch)
+s25,huila_dpd,signoff,39.0,0.0,18.1,-,0,3978.6 um2 cells,sign-off of k01's top (huila_dpd_spare) with --record and s24 inside: SIGNOFF PASS with 29 checks; 449.5 mW; drop 1.40% VDD 1.53% VSS; port skew 18.4 ps (set_store_switch)
+s26,dpd_chain,signoff,-,-,-,-,0,-,sign-off of k02 (dpd_chain_metal) with --record against the synthesis of the saturating sources: SIGNOFF FAIL only on equiv with 70 of 4305 registers (u_apply's tap 1 products) undecided after 845 s (set_store_switch)
+s27,dpd_chain,signoff,5.8,0.0,18.0,-,0,5688.6 um2 cells,sign-off of k03 (dpd_chain_1125) with --record: SIGNOFF PASS with 28 checks; 56.4 mW; drop 0.56% VDD 0.53% VSS; port skew 10.3 ps (set_store_switch)
+s28,dpd_chain,signoff,25.9,0.0,18.4,-,0,-,sign-off of k02 (dpd_chain_metal) with --record against the base's synthesized netlist with the saturation inserted: SIGNOFF PASS with 29 checks; equiv 4305 of 4305 registers proved; frozen with no cell added removed moved or resized and 371 nets; superseded by s31 after the GDS was streamed again (set_store_switch)
+s29,huila_dpd,signoff,-,-,-,-,-,-,sign-off of the metal top (huila_dpd_metal) with s28 inside: SIGNOFF OPEN (frozen tool row) but discarded because the own checks rebuilt the layouts under it (set_store_switch)
+s30,huila_dpd,signoff,19.4,0.0,10.1,-,0,3983.5 um2 cells,sign-off of k03's top (huila_dpd_1125) with --record and s27 inside: SIGNOFF PASS with 29 checks; 468.3 mW; drop 1.46% VDD 1.59% VSS; port skew 16.3 ps (set_store_switch)
+c02,all,final,-,-,-,-,-,-,clean checkout of dd60e10 with an empty build (make route-dpd_chain route-huila_dpd eco route-spare trial-spare eco-metal route-1125 at 8 threads in 710 s): all ten DEFs equal byte for byte to k07 k08 k01 k02 and k03 of the working copy (set_store_switch)
+s31,dpd_chain,signoff,25.9,0.0,18.4,-,0,5789.2 um2 cells,sign-off of k02 (dpd_chain_metal) with --record on its GDS streamed again with an equal DEF: SIGNOFF PASS with 29 checks; 54.3 mW; frozen with no cell added removed moved or resized and 371 nets; equiv proved against the reference netlist (set_store_switch)
+s32,huila_dpd,signoff,39.0,0.0,18.1,-,0,3978.6 um2 cells,sign-off of the metal top (huila_dpd_metal) with --record and s31 inside: SIGNOFF OPEN with 29 checks passed and frozen open (tool row: its start equals the final layout); 450.2 mW; drop 1.40% VDD 1.53% VSS (set_store_switch)
+s33,dpd_chain,signoff,13.7,0.0,17.3,-,0,5658.0 um2 cells,sign-off of k07 (dpd_chain) with --record: SIGNOFF PASS with 28 checks; 54.1 mW; drop 0.54% VDD 0.51% VSS; port skew 10.2 ps (set_store_switch)
+s34,dpd_chain,signoff,14.3,0.0,17.3,-,0,5680.9 um2 cells,sign-off of k08 (dpd_chain_eco) with --record: SIGNOFF PASS with 29 checks; 54.2 mW; frozen keeps ports clock tree placement pins and outline with 152 cells added and 116 resized (the SLVT swaps) and 356 nets; equiv proved against the reference netlist (set_store_switch)
+s35,huila_dpd,signoff,19.5,0.0,16.4,-,0,3906.6 um2 cells,sign-off of k07's top (huila_dpd) with --record and s33 inside: SIGNOFF PASS with 29 checks; 448.4 mW; drop 1.40% VDD 1.53% VSS; port skew 29.6 ps (set_store_switch)
