@@ -175,19 +175,19 @@ huila_dpd_eco,bench_latency_spread_cycles,0
 huila_dpd_eco,bench_throughput_pct,100
 huila_dpd_eco,bench_workload_from_ns,916
 huila_dpd_eco,bench_workload_to_ns,7886
-huila_dpd_eco,cell_area_um2,3939.78
+huila_dpd_eco,cell_area_um2,3906.64
 huila_dpd_eco,core_area_um2,193357
 huila_dpd_eco,die_area_um2,195377
 huila_dpd_eco,excepted_endpoints,590
 huila_dpd_eco,exceptions,7
-huila_dpd_eco,hold_slack_ns,0.018887
+huila_dpd_eco,hold_slack_ns,0.016385
 huila_dpd_eco,max_delays_ns,10.9412
 huila_dpd_eco,period_ns,0.941176
-huila_dpd_eco,power_mw,449.751
-huila_dpd_eco,setup_slack_ns,0.033042
-huila_dpd_eco,synth_cells,19399
+huila_dpd_eco,power_mw,449.286
+huila_dpd_eco,setup_slack_ns,0.01954
+huila_dpd_eco,synth_cells,19397
 huila_dpd_eco,timed_endpoints,18955
-huila_dpd_eco,wire_length_um,420908
+huila_dpd_eco,wire_length_um,418237
 huila_dpd_lp,bench_cycles,11275
 huila_dpd_lp,bench_idle_from_ns,343
 huila_dpd_lp,bench_idle_to_ns,3169
