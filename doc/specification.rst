@@ -42,21 +42,22 @@ no memory size and not the throughput. Its value is chosen at the first
 synthesis as the one whose partition cell count lies nearest 30,000; the counts
 for both values are kept in the run records.
 
-The planned size is the measured one at ``NUM_TAPS`` = 2: 35,621 cells for the
-partition (run p10) and 19,399 cells of the top's own (run t08), against first
-estimates of about 30,000 and 15,000. In the partition, adaptation (12,318
-cells), the sample path (8,892) and the set store (7,947) outgrew the first
+The planned size is the measured one at ``NUM_TAPS`` = 2: 36,429 cells for the
+partition (run s33) and 19,397 cells of the top's own (run s35), against first
+estimates of about 30,000 and 15,000. In the partition, adaptation (12,525
+cells), the sample path (9,330) and the set store (8,066) outgrew the first
 plan, because the second tap adds a working table and a second multiply path
-to each of them. At the top, the feedback router takes 12,611 cells, because
+to each of them. At the top, the feedback router takes 12,612 cells, because
 each of its two streams runs a four-tap complex filter and a complex gain with
-every product split into registered high and low parts. The counts by unit are
-in the synthesis audit (run a03). The locked cells limits (60,000 and 30,000)
-are ceilings at twice the first estimates.
+every product split into registered high and low parts. The counts by unit
+come from the register audit of the release run r05 (``make register-audit``).
+The locked cells limits (60,000 and 30,000) are ceilings at twice the first
+estimates.
 
-As placed, the whole design holds 345,127 standard cells (39,398 in each
-partition and 29,943 in the top, taps and fill left out) and 40 SRAMs, against
-the requirements' figure of about 255,000 cells and 40 SRAMs (layouts of runs
-p10 and t08).
+As placed, the whole design holds 347,837 standard cells (39,771 in each
+partition and 29,669 in the top, taps and fill left out) and 40 SRAMs, against
+the requirements' figure of about 255,000 cells and 40 SRAMs (layouts of run
+k07).
 
 Number formats
 --------------
@@ -1047,13 +1048,13 @@ from the root, so the real port paths keep more than this bound gives.
 
 Entry update loop. Release 1.0's flow held the loop to 200 ps of setup slack
 from the clock tree on, as a reserve for the saturating accumulate, which
-used 159.3 ps of it (run e02). At 888.9 ps that reserve would bound the loop
-to 688.9 ps, 58.2 ps less than the loop takes. The grade keeps no reserve,
-and the loop is timed against the period like any other path. The 170 ps of
-loop slack that review item R9 asks for does not apply to the grade. Because
-the loop then has less than 159.3 ps to spare, only the base revision is
-built at this grade, and a saturating part at 1.125 GHz must be a new build
-from the patched RTL rather than an ECO.
+used 123.1 ps of it (runs k07 and k08). At 888.9 ps that reserve would bound
+the loop to 688.9 ps, 47.7 ps less than the loop takes in release 1.0 (k07).
+The grade keeps no reserve, and the loop is timed against the period like any
+other path. The 170 ps of loop slack that review item R9 asks for does not
+apply to the grade. Because the loop then has less than 123.1 ps to spare,
+only the base revision is built at this grade, and a saturating part at
+1.125 GHz must be a new build from the patched RTL rather than an ECO.
 
 Drop-in. The grade must fit a chip floorplan made for release 1.0. It keeps
 the outlines (147.10 x 136.62 um and 624.89 x 312.66 um), the signal pin
@@ -1116,7 +1117,7 @@ nearest functional flop and hangs on the tree in the base, so that using one
 changes no clock net. Its D, SI and SE are tied, and it stays off the scan
 chains: stitched, a spare would hold SE low and load its tied D in shift.
 
-.. list-table:: Spare cells by kind (make table-spare, on n01 and n02)
+.. list-table:: Spare cells by kind (make table-spare, on k01)
    :header-rows: 1
 
    * - kind
@@ -1139,7 +1140,7 @@ chains: stitched, a spare would hold SE low and load its tied D in shift.
      - 80 and 32
      - 34 and 32
 
-.. list-table:: Spare cells by level
+.. list-table:: Spare cells by level (make table-spare, on k01)
    :header-rows: 1
 
    * - level
@@ -1151,15 +1152,15 @@ chains: stitched, a spare would hold SE low and load its tied D in shift.
      - 848 (544 in 32 modules, 304 in 8 groups)
      - 102.2 um2
      - 2.1%
-     - 6.6%
+     - 6.7%
    * - ``huila_dpd``
      - 561 (33 modules)
      - 64.5 um2
      - 1.8%
-     - 3.7%
+     - 4.4%
 
 The spares raise the partition's utilization at the fixed outline from
-52.3% to 52.8%. They count in the SLVT share, which stays within 35%.
+52.7% to 53.2% (k01). They count in the SLVT share, which stays within 35%.
 
 Timing of the base. A metal change cannot resize, move or swap a cell, so
 the base must already be fast enough for the saturation through spares at
