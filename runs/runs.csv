@@ -111,3 +111,5 @@ s32,huila_dpd,signoff,39.0,0.0,18.1,-,0,3978.6 um2 cells,sign-off of the metal t
 s33,dpd_chain,signoff,13.7,0.0,17.3,-,0,5658.0 um2 cells,sign-off of k07 (dpd_chain) with --record: SIGNOFF PASS with 28 checks; 54.1 mW; drop 0.54% VDD 0.51% VSS; port skew 10.2 ps (set_store_switch)
 s34,dpd_chain,signoff,14.3,0.0,17.3,-,0,5680.9 um2 cells,sign-off of k08 (dpd_chain_eco) with --record: SIGNOFF PASS with 29 checks; 54.2 mW; frozen keeps ports clock tree placement pins and outline with 152 cells added and 116 resized (the SLVT swaps) and 356 nets; equiv proved against the reference netlist (set_store_switch)
 s35,huila_dpd,signoff,19.5,0.0,16.4,-,0,3906.6 um2 cells,sign-off of k07's top (huila_dpd) with --record and s33 inside: SIGNOFF PASS with 29 checks; 448.4 mW; drop 1.40% VDD 1.53% VSS; port skew 29.6 ps (set_store_switch)
+s36,huila_dpd,signoff,19.5,0.0,16.4,-,0,3906.6 um2 cells,sign-off of k08's top (huila_dpd_eco) with --record and s34 inside: SIGNOFF OPEN with 29 checks passed and frozen open (tool row: its start equals the final layout); 449.3 mW; drop 1.40% VDD 1.53% VSS (set_store_switch)
+r05,all,signoff,5.8,0.0,10.1,-,0,-,release run of 1.0 1.1 and 1.2 (cc3030e) from a clean checkout: all ten DEFs equal byte for byte to k01 k02 k03 k07 and k08; --release SIGNOFF PASS for dpd_chain huila_dpd dpd_chain_eco dpd_chain_1125 huila_dpd_1125 dpd_chain_spare huila_dpd_spare dpd_chain_metal; huila_dpd_eco and huila_dpd_metal FAIL only on the frozen tool row; every own check passes; views written (worst setup and hold over the ten configurations) (release_r05)

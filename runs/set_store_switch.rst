@@ -213,6 +213,10 @@ each partition before the top that reads its GDS (excerpts in
      - k07
      - ``huila_dpd``
      - SIGNOFF PASS, 29 checks passed
+   * - s36
+     - k08
+     - ``huila_dpd_eco``
+     - SIGNOFF OPEN, 29 checks passed, open: frozen
 
 The first sign-off of the metal revision (s26) failed on equiv alone, with
 70 of 4305 registers undecided after 845 s:
@@ -276,7 +280,10 @@ written its report).
      - 15.3%
      - 52.5%
 
-Not run: sign-off of ``huila_dpd_eco``, whose layout equals the base top's
-(s35) and whose frozen check is a tool row, for lack of time; the worst-path
-reports and layout pictures of the new layouts; a clean-checkout release
-run.
+The ECO top was signed off last (s36), with s34 inside: its frozen check
+stopped again with ``frozen.start is the final layout itself``, the tool row,
+and every other check passed. Its log was lost with the build cache before
+an excerpt was taken; its figures stand in ``signoff.csv``, and the release
+run r05 signed off the same layout again (``release_r05.rst``). The layout
+pictures were drawn from layouts equal byte for byte to these. Not run:
+worst-path reports of the new layouts.
