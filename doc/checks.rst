@@ -170,16 +170,15 @@ result line names the netlist that it judged.
 Results
 -------
 
-The figures below come from the release run r02, which rebuilt both levels
-and the ECO revision from a clean checkout and ran ``check-own`` on those
-layouts (``build/dpd_chain/final.*``, ``build/huila_dpd/final.*`` and
-``build/eco/huila_dpd/final.*``). The speed grade's own checks ran on its
-layouts in ``build/1125`` in the release run r03, with ``drop_in`` in place of
-``frozen_layout``, and all passed (``runs/release_r03.rst``). Release 1.2's own checks run on the spared base and again on the metal
+The figures below come from the release run r05, which built every release's
+layouts from a clean checkout and ran ``check-own`` on release 1.0's
+(``build/dpd_chain/final.*``, ``build/huila_dpd/final.*`` and
+``build/eco/huila_dpd/final.*``). In the same run the speed grade's own
+checks ran on its layouts in ``build/1125``, with ``drop_in`` in place of
+``frozen_layout``, and release 1.2's on the spared base and again on the metal
 revision (``make check-own-spare``), with ``drop_in`` beside
-``frozen_layout``, which compares the spared and metal tops. Their figures
-are in ``runs/spare_metal.rst``, and every check passed there and in the
-release run r04.
+``frozen_layout``, which compares the spared and metal tops. Every check
+passed, and the figures of the other releases are in the README.
 
 .. list-table::
    :header-rows: 1
@@ -198,27 +197,27 @@ release run r04.
        the top's 3,180 (``dpd_clk``) and 97 (``hclk``) flops
      - ``final.v`` of both levels
    * - ``slvt_share``
-     - 16.6% in the partition, 18.1% in the top, 16.8% of the 345,127 cells
+     - 15.3% in the partition, 16.2% in the top, 15.3% of the 347,837 cells
        of the design
      - ``final.v`` of both levels
    * - ``floorplan``
-     - partition utilization 52.3%, widest channel 10.01 um, spine 32.92 um,
+     - partition utilization 52.5%, widest channel 10.01 um, spine 32.92 um,
        top utilization 85.3%
      - ``final.def`` of both levels
    * - ``idle_power``
-     - 8.30 mW idle against 171.77 mW at full load, 4.8% (SRAMs 5.16 and
+     - 7.97 mW idle against 169.81 mW at full load, 4.7% (SRAMs 5.16 and
        142.21 mW, not counted)
      - ``final.v`` and extracted parasitics of both levels, TT
    * - ``flat_timing``
      - no negative slack in either mode (table below), port registers within
-       7.0 ps of their copy's mean at SS and 6.6 ps at FF, copies' mean
-       insertion 487.0 ps at SS with 9.5 ps between copies
+       7.1 ps of their copy's mean at SS and 6.7 ps at FF, copies' mean
+       insertion 492.0 ps at SS with 11.0 ps between copies
      - ``final.v`` and extracted parasitics of both levels
    * - ``ir_split``
      - 0.54% + 1.40% = 1.94% on VDD, 0.51% + 1.53% = 2.04% on VSS
      - the sign-off reports of ``dpd_chain`` and ``huila_dpd``
    * - ``frozen_layout``
-     - the ECO top keeps the outline, 766 pins, 820,305 components and 350
+     - the ECO top keeps the outline, 766 pins, 821,120 components and 343
        clock nets of the base top
      - ``final.def`` of the base and ECO tops
 
@@ -232,21 +231,22 @@ Worst slack of the flat timing, in ps:
      - hold at SS
      - hold at FF
    * - ``func``
-     - 14.5
-     - 43.6
-     - 18.2
+     - 16.2
+     - 40.8
+     - 11.1
    * - ``shift``
-     - 7410.1
-     - 43.6
-     - 18.2
+     - 7431.7
+     - 40.8
+     - 11.1
 
-Each check was also seen to fail on its bad input, with these results:
+Each check was also seen to fail on its bad input in r05 (``make -k
+check-own-fails`` on release 1.0's layouts), with these results:
 ``switch_without_reset`` unknown in 200 of 200 partition cycles,
 ``ahb_ready_without_reset`` unknown in 113 ``hclk`` cycles,
 ``gate_without_test_enable`` 2 of 2 chains wrong, ``all_slvt`` 100% in the
 partition, ``wide_channel`` a channel of 13.96 um, ``gate_always_on`` idle at
-43.1% of full load, ``flat_uncertainty`` setup and hold near -1.95 ns, and
-``ir_over_budget`` 3.2% on VDD, and ``moved_clock_buffer`` one component
+42.6% of full load, ``flat_uncertainty`` setup and hold near -1.95 ns,
+``ir_over_budget`` 3.20% on VDD, and ``moved_clock_buffer`` one component
 changed.
 
 Mutant proofs

@@ -5,11 +5,14 @@ Huila-DPD integration
 copies of the hardened partition ``dpd_chain`` and the top's own logic, runs
 the sample clock ``dpd_clk`` at 1.0625 GHz and the bus clock ``hclk`` at
 400 MHz, and takes its supplies on M9. Two revisions ship. The base revision
-was signed off in runs p10 (partition) and t08 (top), and the
-saturating-accumulate ECO revision in runs e03 and e05. Run r01 rebuilt both
-levels of both revisions from a clean checkout to the same layouts. The chip
-takes the block from this repository alone, through the views that
-``make handoff`` writes.
+is laid out in run k07 and signed off in runs s33 (partition) and s35 (top),
+and the saturating-accumulate ECO revision is laid out in run k08 and signed
+off in runs s34 and s36, which leaves the top's frozen check open (section
+"What was not checked"). The release run r05 rebuilt both levels of both
+revisions from a clean checkout of release 1.0's commit, with DEFs equal byte
+for byte to k07's and k08's, and signed them off again. The chip takes the
+block from this repository alone, through the views that ``make handoff``
+writes.
 
 Every figure names the run that made it, as listed in the table of layout
 runs. The partition's SRAMs have typical-only timing and power views, so
@@ -22,8 +25,7 @@ Hand-off views
 ``make handoff`` writes a folder under ``build/handoff/`` for each level and
 a third, ``eco``, for the ECO revision, each with a ``SHA256SUMS`` of its
 files. It copies the routed layouts as they stand and runs no sign-off. The
-views of both revisions are those of the release run r02, which rebuilt the
-layouts of p08, t07 and e02 from a clean checkout.
+views of both revisions are those of the release run r05.
 
 .. list-table:: Base revision, folders ``dpd_chain`` and ``huila_dpd``
    :header-rows: 1
@@ -80,22 +82,22 @@ Outline and layers
 =========================  ====================  =====================  ========
 quantity                   ``dpd_chain``         ``huila_dpd``          run
 =========================  ====================  =====================  ========
-outline (DEF ``DIEAREA``)  147.096 x 136.620 um  624.888 x 312.660 um   p08, t07
-``die_area_um2``           20,096                195,377                p10, t08
-core                       144.936 x 134.460 um  622.728 x 310.500 um   p10, t08
-die edge to core           1.08 um               1.08 um                p08, t07
-signal routing             M2 to M6              M2 to M7               p10, t08
-supply pins                M6 straps, 25 a rail  M9 straps, 103 a rail  p08, t07
+outline (DEF ``DIEAREA``)  147.096 x 136.620 um  624.888 x 312.660 um   k07
+``die_area_um2``           20,096                195,377                s33, s35
+core                       144.936 x 134.460 um  622.728 x 310.500 um   s33, s35
+die edge to core           1.08 um               1.08 um                k07
+signal routing             M2 to M6              M2 to M7               s33, s35
+supply pins                M6 straps, 25 a rail  M9 straps, 103 a rail  k07
 =========================  ====================  =====================  ========
 
 The partitions stand in two rows of four, chains 0 to 3 in the north row
 mirrored about the x axis (``FS``) and chains 4 to 7 in the south row, west to
 east. Their origins lie at x = 3.264, 160.320, 317.424 and 474.528 um, and at
 y = 3.264 um (south row) and 172.800 um (north row). The channels are 9.96 to
-10.01 um wide and the spine between the rows is 32.94 um (t07). Each
+10.01 um wide and the spine between the rows is 32.92 um (k07). Each
 partition's pins face the spine.
 
-The top has 764 signal pins (t07):
+The top has 764 signal pins (k07):
 
 =====  =============================================  ======  ====================
 edge   ports                                          layers  span along the edge
@@ -111,11 +113,11 @@ West and east pins lie within the spine's height, and north and south pins
 within the channel between the second and third columns. ``dpd_clk``,
 ``hclk``, ``hresetn`` and ``scan_en`` are on M7. The partition has 195 signal
 pins on M5 along its north edge (in its own frame), from x = 25.12 to
-121.98 um (p08).
+121.98 um (k07).
 
 The block owns M1 to M7. M1 and M2 carry the cell rails, and M2 to M7 the
-signal routing, with no net above M7 (t08) and none above M6 inside the
-partition (p10). M8 and M9 carry the block's own power mesh and no signal. The
+signal routing, with no net above M7 (s35) and none above M6 inside the
+partition (s33). M8 and M9 carry the block's own power mesh and no signal. The
 top's abstract obstructs M1 to M9 over the whole outline, so the chip routes
 nothing across the block and reaches its supplies only through the M9 straps.
 
@@ -136,7 +138,7 @@ reasons for the partition's M5 pitch and for the extra M7 pair (section
 "Floorplan and clocking").
 
 Sign-off fed the M9 straps from a micro-bump array. The layout contains no
-pads, so the chip must place them as follows (t08):
+pads, so the chip must place them as follows (s35):
 
 ========================  ======================================================
 array                     30 um checkerboard, VDD and VSS alternating, 21 columns
@@ -151,14 +153,14 @@ feed                      each pad feeds the two or three M9 straps of its rail
 No cell stands within 1.08 um of the die edge at either level, and the top's
 grid straps stop about 1.06 um inside it. The partitions keep a further 2.16
 um from the top's core edge, and no top cell lies within 1.08 um of a
-partition. Inside the partition no cell lies within 2.16 um of an SRAM (p08,
-t07). The pads of the array end 4.44 um from the west and east edges and 13.33
-um from the north and south edges (t08).
+partition. Inside the partition no cell lies within 2.16 um of an SRAM (k07).
+The pads of the array end 4.44 um from the west and east edges and 13.33 um
+from the north and south edges (s35).
 
 Supplies
 --------
 
-The supply is 0.70 V at TT (t08). Power is sign-off's figure at TT in the top
+The supply is 0.70 V at TT (s35). Power is sign-off's figure at TT in the top
 testbench's ``workload`` run, in which all eight chains take a sample in
 every cycle, chains 2 and 5 adapt behind the feedback router, and the host
 loads sets while chains 0 and 7 switch beams every 80 cycles. Activity comes
@@ -169,12 +171,12 @@ its activity in the top's run.
 =====================  ========  ========  ========
 figure                 base      ECO       run
 =====================  ========  ========  ========
-whole design           448.6 mW  449.8 mW  t08, e05
-eight partitions       433.0 mW  434.2 mW  t08, e05
-top's own cells        15.6 mW   15.6 mW   t08, e05
-one partition          54.1 mW   54.3 mW   p10, e03
-of which SRAMs         34.2 mW   34.2 mW   p10, e03
-partition leakage      0.72 mW   0.72 mW   p10, e03
+whole design           448.4 mW  449.3 mW  s35, s36
+eight partitions       433.0 mW  433.9 mW  s35, s36
+top's own cells        15.4 mW   15.4 mW   s35, s36
+one partition          54.1 mW   54.2 mW   s33, s34
+of which SRAMs         34.2 mW   34.2 mW   s33, s34
+partition leakage      0.72 mW   0.72 mW   s33, s34
 =====================  ========  ========  ========
 
 The specification shares a static drop of 3% as 1% inside the partition and
@@ -185,11 +187,11 @@ top's at the pads above.
 ====================  ======  ===============  ================  ==================
 level                 budget  VDD              VSS               run
 ====================  ======  ===============  ================  ==================
-partition             1%      0.54% (3.79 mV)  0.51% (3.59 mV)   p10, e03
-top                   2%      1.40% (9.79 mV)  1.53% (10.70 mV)  t08
-top, ECO revision     2%      1.40% (9.81 mV)  1.53% (10.73 mV)  e05
+partition             1%      0.54% (3.79 mV)  0.51% (3.58 mV)   s33, s34
+top                   2%      1.40% (9.78 mV)  1.53% (10.70 mV)  s35
+top, ECO revision     2%      1.40% (9.81 mV)  1.53% (10.72 mV)  s36
 both levels together  3%      1.94%            2.04%             ``check-ir_split``
-                                                                 on p10 and t08
+                                                                 on s33 and s35
 ====================  ======  ===============  ================  ==================
 
 The worst points lie at the history register file inside the partition, and
@@ -223,38 +225,38 @@ worst port register's distance from that mean (sign-off, ps):
 ==========================================  =====  =====  =====  =====  ========
 figure                                      SS     TT     FF     limit  run
 ==========================================  =====  =====  =====  =====  ========
-``dpd_clk`` insertion, top                  503.7  372.4  296.8         t08, e05
-``dpd_clk`` port register skew, top         25.6   17.4   13.2   47.1   t08, e05
-``hclk`` insertion, top                     114.1  80.8   62.8          t08, e05
-``hclk`` port register skew, top            1.5    2.2    2.5    125    t08, e05
-``dpd_clk`` insertion, partition            233.6  169.0  133.1         p10
-``dpd_clk`` port register skew, partition   9.4    9.8    9.8    47.1   p10
+``dpd_clk`` insertion, top                  515.8  383.9  308.0         s35, s36
+``dpd_clk`` port register skew, top         29.6   22.7   18.7   47.1   s35, s36
+``hclk`` insertion, top                     105.0  74.7   58.3          s35, s36
+``hclk`` port register skew, top            0.5    0.6    0.6    125    s35, s36
+``dpd_clk`` insertion, partition            233.5  168.6  132.7         s33
+``dpd_clk`` port register skew, partition   8.5    9.9    10.2   47.1   s33
 ==========================================  =====  =====  =====  =====  ========
 
-Sign-off's clock skew figure is 36.3 ps at the top (t08) and 13.9 ps in the
-partition (p10). Clock slew at TT is 27.5 ps at the top and 25.6 ps in the
+Sign-off's clock skew figure is 37.8 ps at the top (s35) and 13.7 ps in the
+partition (s33). Clock slew at TT is 28.3 ps at the top and 26.8 ps in the
 partition, against 60 ps. The ECO partition's insertion is 233.8 ps at SS
-(e03).
+(s34).
 
 The timing views carry the clock trees as clock-tree-path arcs from the pin.
-At an ideal input edge their late values are 480.0, 357.5 and 287.4 ps for
-``dpd_clk`` and 73.9, 57.8 and 48.6 ps for ``hclk`` at SS, TT and FF (views
-of t07). The sign-off figures count from the clock source, with the buffer
-that the constraints place at the pin, and are larger.
+At an ideal input edge their late values are 497.9, 375.5 and 304.8 ps for
+``dpd_clk`` and 67.1, 53.0 and 44.5 ps for ``hclk`` at SS, TT and FF (views
+of r05). The sign-off figures count from the clock source, with the
+buffer that the constraints place at the pin, and are larger.
 
-The flow's own report of t07 gives 301.7 ps of setup skew on ``dpd_clk``,
-between a bridge register at 534.6 ps and the clock pin of ``u_chain3`` at
-248.7 ps. That pin is a leaf of the top's tree, balanced to the view's
+The flow's own report of k07 gives 306.1 ps of setup skew on ``dpd_clk``,
+between a bridge register at 548.5 ps and the clock pin of ``u_chain5`` at
+258.7 ps. That pin is a leaf of the top's tree, balanced to the view's
 insertion, and the partition's own tree of about 234 ps lies behind it. The
-same report gives 81.9 ps on ``hclk``, of which 75 ps is uncertainty.
+same report gives 81.4 ps on ``hclk``, of which 75 ps is uncertainty.
 
 Where the chip drives the clocks it must provide:
 
 * the periods above, with the 50% duty cycle that the constraints assume
 * jitter and chip-level skew within the uncertainty above
 * a drive like the ``BUFx4_ASAP7_75t_R`` that sign-off assumed at each clock
-  pin. The pins load 9.5 fF (``dpd_clk``) and 14.0 fF (``hclk``) at TT, and
-  the views accept a transition of up to 310 ps and 299 ps.
+  pin. The pins load 9.1 fF (``dpd_clk``) and 13.1 fF (``hclk``) at TT, and
+  the views accept a transition of up to 311 ps and 301 ps (views of r05).
 * both clocks running while either reset is asserted
 * the chip's registers that face the block's ports clocked at the block's
   insertion, because the port budgets count from it
@@ -332,8 +334,8 @@ loads every output with 5 fF, and ``hreadyout``, ``hresp`` and ``hrdata``
 with 10 fF. In shift mode the other ports keep the same delays in ps, the
 scan data ports take 2.0 ns and ``scan_en`` 400 ps. The sign-off limits
 repeat the functional budgets and ask at least 3% of the period on every port
-that they do not name. The top signed off with +33.0 ps of setup and +18.9 ps
-of hold slack (t08, e05).
+that they do not name. The top signed off with +19.5 ps of setup and +16.4 ps
+of hold slack (s35, s36).
 
 The partition's own budgets matter to anyone who places it elsewhere. Every
 port, scan and ``rst_n`` included, has an input or output delay of 55% of the
@@ -341,13 +343,13 @@ period (517.6 ps, or 5.5 ns in shift mode), counted from the partition's mean
 register arrival. The partition keeps 45% (423.5 ps) for its clock insertion
 and its own logic, as derived in the specification (section "Floorplan and
 clocking"). The driver and load are those of the top. The partition signed
-off with +11.6 ps of setup and +17.8 ps of hold slack (p10), and the ECO
-partition with +15.2 ps and +15.3 ps (e03).
+off with +13.7 ps of setup and +17.3 ps of hold slack (s33), and the ECO
+partition with +14.3 ps and +17.3 ps (s34).
 
 A new host must also give the partition what its sign-off assumed. VDD and
 VSS must be fed where M7 straps every 10.8 um, and one more pair over its
 middle (VDD 73.04 to 73.08 um and VSS 74.06 to 74.11 um from its west edge),
-cross its M6 straps (350 points a rail, p10). M1 to M6 must
+cross its M6 straps (350 points a rail, s33). M1 to M6 must
 stay clear over its outline, and its clock pin must be a leaf of the host's
 tree, balanced to the insertion of the partition's views.
 
@@ -361,9 +363,9 @@ buffers between its scan pins and the partitions' scan ports.
 ============================================  ===========  ============  ====
 ``scan_in`` and ``scan_out`` bit              clock        flip-flops    run
 ============================================  ===========  ============  ====
-``2c``, ``2c+1`` (partition ``c`` = 0 to 7)   ``dpd_clk``  2,152 each    p08
-16 (top's ``dpd_clk`` flip-flops)             ``dpd_clk``  3,180         t07
-17 (top's ``hclk`` flip-flops)                ``hclk``     97            t07
+``2c``, ``2c+1`` (partition ``c`` = 0 to 7)   ``dpd_clk``  2,152 each    k07
+16 (top's ``dpd_clk`` flip-flops)             ``dpd_clk``  3,180         k07
+17 (top's ``hclk`` flip-flops)                ``hclk``     97            k07
 ============================================  ===========  ============  ====
 
 That is 37,709 scan flip-flops in all. Shift runs at 10 ns on both clocks,
@@ -374,7 +376,7 @@ shifts through the flip-flops' inverting outputs, so the pattern at
 ``scan_en`` at 1 selects shift and holds every clock gate open, the
 partitions' root gates included. It must be held at 0 in function mode,
 where sign-off's function checks and equivalence hold it. In shift mode the
-top signed off with +7.40 ns of setup and +18.9 ps of hold slack (t08). The
+top signed off with +7.41 ns of setup and +16.4 ps of hold slack (s35). The
 project's scan check shifts a pattern through every chain of both levels'
 routed netlists (Huila-DPD own checks, section "Checks"). No ATPG pattern or
 fault coverage has been produced.
@@ -384,8 +386,8 @@ ECO revision
 
 The saturating-accumulate revision changes the partition only. Its layout
 keeps the base partition's ports, pins, outline, clock tree and placement
-(frozen check in e03), with 152 cells added and 444 swapped to SLVT in place
-(e02). The folder ``build/handoff/eco`` holds these views:
+(frozen check in s34), with 152 cells added and 116 swapped to SLVT in place
+(k08). The folder ``build/handoff/eco`` holds these views:
 
 =============================  ==============================  =======================
 view                           file                            against the base
@@ -412,9 +414,9 @@ netlist from ``eco/finish.tcl`` and its parasitics from
 ``checks/extract.tcl``. The top's database is written by its own ECO stage,
 ``eco/top.tcl``, which reads the base top's DEF with the ECO partition's
 abstract and timing views, times and extracts it again, and stops on any
-negative slack. In run e06 it kept +24.3 ps of setup and +19.4 ps of hold
-slack at the flow's extraction, as t07 did, its DEF was byte-identical to that
-of t07, and its netlist differed only in the order of its wire declarations.
+negative slack. In run k08 it kept +12.6 ps of setup and +19.0 ps of hold
+slack at the flow's extraction, as k07 did, its DEF was byte-identical to that
+of k07, and its netlist differed only in the order of its wire declarations.
 Sign-off's frozen check refuses a start equal to the final layout, so
 ``check-frozen_layout`` compares the two top layouts in its place. The top's
 views of the ECO revision are written from the ECO stage's database, with
@@ -436,10 +438,11 @@ What was not checked
 =====================  ==========================================================
 item                   what was done, and why
 =====================  ==========================================================
-DRC                    The deck ran on 42 of the partition's 210 windows (p10,
-                       e03) and on 404 of the top's 2,016 (t08, e05), drawn at
+DRC                    The deck ran on 42 of the partition's 210 windows (s33,
+                       s34) and on 404 of the top's 2,016 (s35, s36), drawn at
                        random. Markers in rules that stock blocks also break,
-                       25,533 in 12 rules and 354,029 in 15, were not judged.
+                       25,960 in 12 rules and 353,788 in 14 (s33, s35), were
+                       not judged.
 SRAM layout            The kit has no SRAM GDS. The SRAMs are empty cells in the
                        GDS, and DRC and LVS read them as black boxes with their
                        LEF pins.
@@ -450,16 +453,17 @@ LVS                    The kit has no LVS deck. The GDS's metal was traced to th
                        cells' pins without device extraction, and the top did
                        not look inside the partitions.
 equivalence            Proved with ``scan_en`` at 0 only. Sign-off's RTL check
-                       left 856 of the top's 11,130 compare points (the router's
-                       filters) to 20,000 random cycles (t08).
+                       left 857 of the top's 11,130 compare points (the router's
+                       filters) to 20,000 random cycles (s35).
 parasitics             One RC corner serves SS and FF, as the platform's rules
                        hold one.
 drop                   Static only. Dynamic drop and electromigration were not
                        checked.
-flat timing            Run on the base revision (``check-flat_timing`` on p08
-                       and t07), not on the ECO revision.
+flat timing            Run on the base revision (``check-flat_timing`` on k07),
+                       not on the ECO revision.
 ECO top frozen check   Sign-off stops on it, because its start equals the final
-                       layout. ``check-frozen_layout`` stands in (e06).
+                       layout, and s36 ends SIGNOFF OPEN on it alone.
+                       ``check-frozen_layout`` stands in (k08).
 =====================  ==========================================================
 
 The register file's abstract is a copy of the kit's LEF whose M4 supply bars
@@ -474,9 +478,8 @@ The speed grade is the base revision built for ``dpd_clk`` at 1.125 GHz
 (888.889 ps) in function mode. It has the RTL, testbenches and reference
 model of release 1.0, and its own synthesis, placement, sizing, threshold
 voltages, clock trees and routing. ``hclk`` and shift mode are unchanged.
-The grade's figures below come from the sign-off of its partition (s11) and
-top (s10, with power and drop from s12) on the layouts of g04, and from the
-own checks on them.
+The grade's figures below come from the sign-off of its partition (s27) and
+top (s30) on the layouts of k03, and from the own checks on them.
 
 ``make route-1125`` builds both levels into ``build/1125``,
 ``make signoff-1125`` signs them off and runs the own checks, and
@@ -535,31 +538,30 @@ Timing views, power, insertion delay and utilization differ from release
 =============================================  ============  ===========
 figure                                         release 1.0   speed grade
 =============================================  ============  ===========
-setup slack, partition                         +11.6 ps      +20.1 ps
-setup slack, top                               +33.0 ps      +48.3 ps
-hold slack, partition                          +17.8 ps      +16.1 ps
-hold slack, top                                +18.9 ps      +17.8 ps
-``dpd_clk`` insertion at SS, partition         233.6 ps      220.8 ps
-``dpd_clk`` insertion at SS, top               503.7 ps      430.1 ps
-``dpd_clk`` port register skew at SS, top      25.6 ps       24.0 ps
-power at TT, whole design                      448.6 mW      466.1 mW
-power at TT, one partition                     54.1 mW       56.1 mW
-utilization in the partition                   52.3%         52.7%
-SLVT share of cells                            16.8%         17.8%
+setup slack, partition                         +13.7 ps      +5.8 ps
+setup slack, top                               +19.5 ps      +19.4 ps
+hold slack, partition                          +17.3 ps      +18.0 ps
+hold slack, top                                +16.4 ps      +10.1 ps
+``dpd_clk`` insertion at SS, partition         233.5 ps      232.4 ps
+``dpd_clk`` insertion at SS, top               515.8 ps      481.4 ps
+``dpd_clk`` port register skew at SS, top      29.6 ps       16.3 ps
+power at TT, whole design                      448.4 mW      468.3 mW
+power at TT, one partition                     54.1 mW       56.4 mW
+utilization in the partition                   52.5%         52.7%
+SLVT share of cells                            15.3%         14.3%
 =============================================  ============  ===========
 
-The release 1.0 figures are those of p10 and t08, with utilization and SLVT
-share from the own checks of r02. The grade's utilization and SLVT share come
-from ``check-floorplan`` and ``check-slvt_share`` on g04.
+The release 1.0 figures are those of s33 and s35, with utilization and SLVT
+share from the own checks on k07. The grade's utilization and SLVT share come
+from ``check-floorplan`` and ``check-slvt_share`` on k03.
 
 ``DELAY`` reaches 250 cycles at most, because the history buffer holds 256
 samples and is read at ``wp - D - 5``. At 1.125 GHz the longest loop delay
 that the partition can align is therefore 222.2 ns, against 235.3 ns for
 release 1.0. A longer loop needs a deeper history buffer in the RTL.
 
-The limits in section "What was not checked" apply to the grade alike. The
-worst paths of the grade's layouts are listed in run w02
-(``runs/worst_paths_1125.rst``), those of release 1.0 in run w01.
+The limits in section "What was not checked" apply to the grade alike. No
+worst-path report has been made on the layouts of k03 or k07.
 
 Spare cells and the metal revision (release 1.2)
 ------------------------------------------------
@@ -629,12 +631,12 @@ supply pins and micro-bumps are those of release 1.0, and the top's RTL is
 unchanged.
 
 Power. The partition takes 40.96 mW at TT in the partition bench's workload
-(s19), against 53.93 mW for release 1.2's spared base (s13), and the whole
-design 344.2 mW (s20), against 447.9 mW (s14). Of the saving, 11.0 mW is the clock-pin energy of
-the four SRAMs that are now clocked only when accessed: the SRAM views
-charge 1.345 pJ at every clock edge whatever the chip enable, so the saving
-rests on that figure of the views and is an estimate, as are all SRAM power
-figures. Register gating gives about 1.7 mW more in the flops and 0.5 mW in
+(s19), against 54.20 mW for release 1.2's spared base (s24), and the whole
+design 344.2 mW (s20), against 449.5 mW (s25). Of the saving, 11.0 mW is the
+clock-pin energy of the four SRAMs that are now clocked only when accessed:
+the SRAM views charge 1.345 pJ at every clock edge whatever the chip enable,
+so the saving rests on that figure of the views and is an estimate, as are all
+SRAM power figures. Register gating gives about 1.7 mW more in the flops and 0.5 mW in
 the clock tree. A chip that accesses the set store or the capture memory
 more often than the workload does, for instance with frequent beam switches
 or captures, takes up to 2.9 mW more for each SRAM that is clocked in every
